@@ -1,5 +1,5 @@
 module mug #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         fab_clk,

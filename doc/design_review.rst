@@ -1,0 +1,162 @@
+===============================
+Uttoxeter-MUG design review
+===============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a failing case worked through
+the plan, and the plan was changed for every one. The revised plan was then
+reviewed a second time in the same way, and its three cases are listed as S1
+to S3.
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A report for station 0 completes while evaluate {0,1} is queued behind
+       a running group, so the reconstruction of station 0 waits for the
+       queued command and the command waits for station 0 to be valid.
+     - high
+     - A station becomes updating when its report completes. Commands
+       accepted before that read the old vectors and the reconstruction waits
+       only for them. Commands accepted later wait for the new vectors. A
+       command that names an empty station is rejected.
+     - ``+test=update`` (both orders, a command in the cycle of the last tone
+       beat, every command naming the updating station), ``+test=reports``
+   * - R2
+     - With no traffic a unit's clock gate is closed, so a core reset never
+       reaches its synchronous-reset registers and a command after the reset
+       runs on stale vectors.
+     - high
+     - The synchronized reset forces every clock gate of its domain open.
+       Synchronizers and crossing registers run on the ungated clock.
+     - ``+test=gates`` (long and one-cycle core resets while idle, short
+       ones just before a result), ``+test=core_reset`` in mid-traffic, the
+       four-state reset simulation, bench runs on the netlists
+   * - R3
+     - One cos register copy for each element feeds two 12 by 12 multipliers,
+       24 partial-product gates, and the scan input of the next flop makes 25
+       loads. The Gram reference copy for each lane is the same.
+     - high
+     - One copy for each multiplier that uses the value, 13 loads, with
+       fanout counted through buffers and inverters, scan inputs included.
+     - fanout script on the placed and final netlists
+   * - R4
+     - The core reset falls during tone beat 30 while a registered
+       ``fb_ready`` is still high, so the beat enters logic in reset and beat
+       31 is taken as a header after release.
+     - medium
+     - The stream ready and valid outputs are ANDed with the asynchronously
+       asserted synchronized reset, and the stream partners share the radio
+       reset.
+     - ``+test=core_reset`` mid-report, mid-result and mid-readout, with a
+       header and a command in the first cycle after release
+   * - R5
+     - The status toggle is 0 before and after a core reset, so the fab side
+       sees no edge and reads stale status, and an action acknowledged just
+       before the reset is performed again after it.
+     - medium
+     - Each domain's reset is synchronized into the other. While the core is
+       seen in reset, status reads return reset values, action writes answer
+       SLVERR and a pending action is cancelled. The core refreshes status
+       every 8 cycles and takes a request only after it has seen it low.
+     - ``+test=core_reset`` (action writes cut at four offsets, no replay) and
+       ``+test=fab_reset`` (during status reads and action handshakes)
+   * - R6
+     - With one broadcast reference user a cycle, L=5 takes 10 cycles a tone
+       instead of 8, and L of 3, 6 or 7 also misses 40/L. At L=8 the Gram
+       buffer handover sets the group interval at about 325 cycles.
+     - medium
+     - L is chosen from 2, 4 and 8 only.
+     - ``+test=workload`` (``group_cycles`` and ``gram_lanes``) at the chosen
+       L, and a run at each allowed L is planned
+   * - R7
+     - A 16 by 16 multiply is about 1,150 cells, so twenty of them exceed the
+       inversion's first budget of 22,000 cells before its state flops, and
+       the block comes to about 60,000 cells rather than 50,000.
+     - medium
+     - The inversion is budgeted at 28,000 cells and the Gram unit at 3,100 a
+       lane plus 3,500. L and the outline are set from the first synthesis.
+     - first synthesis run record, with cells for each module
+   * - R8
+     - The inversion's clock gate drives about 2,700 flops and ingest's about
+       200, so under one trunk their subtrees differ by up to 84 ps, beyond
+       the 80 ps skew limit.
+     - medium
+     - The tree is balanced through the clock gates by cloning them at leaf
+       clusters or by padding the shallow branches, and skew is reported for
+       each gated branch.
+     - clock tree run, with skew and insertion for each domain and gated
+       branch
+   * - R9
+     - The macros need 50 ps of hold on every input and a scan flop's
+       clock-to-output at FF is 28 to 35 ps, so each macro input misses hold by
+       25 to 32 ps when clocked with its registers.
+     - medium
+     - The macros are clocked about 50 ps early from a tap above the leaves,
+       paid for by the read path's slack.
+     - hold at FF on every macro input after the clock tree
+   * - R10
+     - Two stacked 42 um angle macros are 84 um tall, more than half the die
+       height, and the scan pins planned below them had no room.
+     - medium
+     - The stack sits flush with the south-west corner, the parser pins stand
+       above it, and the scan pins move to the south edge beside the AXI4-Lite
+       pins.
+     - floorplan check script in CI
+
+Findings on the revised plan
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With one updating state and one reader count a station, a command
+       accepted after the station's second report completes is counted with
+       the readers of the vectors about to be replaced. The reconstruction
+       waits for it while it waits for the reconstruction.
+     - high
+     - Each station keeps a report generation, a vector generation and a
+       reader count for each generation. A command counts against the
+       generation it captured and starts when the vectors reach it, and the
+       reconstruction waits only for readers of the old generation.
+     - ``+test=update`` (a second report while a command waiting for the first
+       is queued, and six reports of one station while every command names
+       it)
+   * - S2
+     - Gram entries were 16-bit with no binary point, so the inversion's input
+       scale and the rounding between the weight product and the entry were
+       undefined, and a result could not be checked bit for bit.
+     - high
+     - Gram entries are Q8.7, formed from the Q1.14 narrowed product and the
+       Q8.8 weight product with one rounding each, and the inversion widens
+       them to Q8.11.
+     - ``+test=workload`` and every evaluate against the reference model,
+       ``+test=extreme`` (zero and full-scale weights, singular groups)
+   * - S3
+     - After a fab reset alone the edge register restarts at zero while the
+       synchronized toggle may be one, so a capture happens without a toggle,
+       possibly while the core is writing the hold register, and reads before
+       the first capture return zero status.
+     - medium
+     - The toggle synchronizer and its edge register keep running through the
+       fab reset, with no capture while it is asserted. status_valid is
+       cleared by the fab reset and set by the first capture, and status reads
+       wait for it unless the core is seen in reset.
+     - ``+test=fab_reset`` (a status read in the first cycle after release, and
+       one held through the reset)
