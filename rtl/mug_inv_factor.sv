@@ -36,67 +36,51 @@ module mug_inv_factor (
     .carry        (carry)
   );
 
-  // The result is taken in three slices, each with its own shift register. Every copy is offset
-  // by a different constant, so synthesis keeps them apart and each drives at most 22 muxes.
+  // The shift is decoded to one select line for each of its 20 values, so that every select
+  // register drives one gate for each result bit.
   logic [37:0] sum_stage;
   logic [37:0] carry_stage;
   logic        negative_stage;
-  logic [4:0]  low_shift_stage;
-  logic [4:0]  middle_shift_stage;
-  logic [4:0]  high_shift_stage;
+  logic [4:0]  shift_stage;
   logic [5:0]  limit_stage;
 
   always_ff @(posedge clk) begin
     sum_stage <= sum;
     carry_stage <= carry;
     negative_stage <= entry[19];
-    low_shift_stage <= length + 5'd2;
-    middle_shift_stage <= length - 5'd1;
-    high_shift_stage <= length + 5'd7;
+    shift_stage <= shift;
     limit_stage <= 6'(length) + 6'd21;
   end
 
   logic [37:0] product;
   logic        negative;
-  logic [4:0]  low_shift;
-  logic [4:0]  middle_shift;
-  logic [4:0]  high_shift;
+  logic [19:0] select;
   logic [15:0] limit_mask;
 
   always_ff @(posedge clk) begin
     product <= sum_stage + carry_stage;
     negative <= negative_stage;
-    low_shift <= low_shift_stage;
-    middle_shift <= middle_shift_stage;
-    high_shift <= high_shift_stage;
+    for (int amount = 0; amount < 20; amount++) begin
+      select[amount] <= shift_stage == 5'(amount + 3);
+    end
     for (int index = 0; index < 16; index++) begin
       limit_mask[index] <= 6'(22 + index) >= limit_stage;
     end
   end
 
   // scale and saturate
-  function automatic logic [6:0] slice(input logic [45:0] value, input logic [4:0] amount);
-    logic [45:0] shifted;
-    shifted = value;
-    for (int level = 4; level >= 0; level--) begin
-      if (amount[level]) begin
-        shifted = shifted >> (1 << level);
-      end
-    end
-    return shifted[6:0];
-  endfunction
-
   logic [45:0] extended;
-  logic [6:0]  low_slice;
-  logic [6:0]  middle_slice;
-  logic [6:0]  high_slice;
+  logic [19:0] scaled;
   logic        overflow;
 
   always_comb begin
     extended = {{8{product[37]}}, product};
-    low_slice = slice(extended, low_shift);
-    middle_slice = slice(extended >> 10, middle_shift);
-    high_slice = slice(extended >> 9, high_shift);
+    for (int bit_index = 0; bit_index < 20; bit_index++) begin
+      scaled[bit_index] = 1'b0;
+      for (int amount = 0; amount < 20; amount++) begin
+        scaled[bit_index] = scaled[bit_index] | (select[amount] & extended[bit_index + amount + 3]);
+      end
+    end
     overflow = |((product[37:22] ^ {16{product[37]}}) & limit_mask);
   end
 
@@ -104,7 +88,7 @@ module mug_inv_factor (
     if (overflow) begin
       factor <= {negative, {19{~negative}}};
     end else begin
-      factor <= {high_slice[5:0], middle_slice, low_slice};
+      factor <= scaled;
     end
   end
 

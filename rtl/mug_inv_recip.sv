@@ -147,35 +147,30 @@ module mug_inv_recip (
     .carry        (result_carry)
   );
 
-  // scaling for an SNR, decoded a stage early
+  // scaling for an SNR, decoded a stage early to one select line for each amount
   logic signed [6:0] excess;
-  logic [1:0]        left_amount;
-  logic [4:0]        right_amount;
-  logic [17:0]       half;
+  logic [2:0]        left_amount;
+  logic [17:0]       right_amount;
 
   always_comb begin
     excess = $signed({1'b0, length_correction}) - 7'sd16;
-    left_amount = '0;
-    right_amount = '0;
-    half = '0;
-    if (excess < 7'sd0) begin
-      left_amount = 2'(-excess);
-    end else if (excess > 7'sd0) begin
-      right_amount = 5'(excess);
-      half = 18'(1) << (excess - 7'sd1);
+    left_amount[0] = excess >= 7'sd0;
+    left_amount[1] = excess == -7'sd1;
+    left_amount[2] = excess == -7'sd2;
+    right_amount[0] = excess <= 7'sd0;
+    for (int amount = 1; amount < 18; amount++) begin
+      right_amount[amount] = excess == 7'(amount);
     end
   end
 
   logic [31:0] result_sum_stage;
   logic [31:0] result_carry_stage;
   logic [5:0]  length_result;
-  logic [1:0]  left_stage;
-  logic [4:0]  right_stage;
-  logic [17:0] half_stage;
+  logic [2:0]  left_stage;
+  logic [17:0] right_stage;
   logic [31:0] result;
-  logic [1:0]  scale_left;
-  logic [4:0]  scale_right;
-  logic [17:0] scale_half;
+  logic [2:0]  scale_left;
+  logic [17:0] scale_right;
 
   always_ff @(posedge clk) begin
     result_sum_stage <= result_sum;
@@ -183,7 +178,6 @@ module mug_inv_recip (
     length_result <= length_correction;
     left_stage <= left_amount;
     right_stage <= right_amount;
-    half_stage <= half;
   end
 
   assign result = result_sum_stage + result_carry_stage;
@@ -193,28 +187,29 @@ module mug_inv_recip (
     length <= length_result;
     scale_left <= left_stage;
     scale_right <= right_stage;
-    scale_half <= half_stage;
   end
 
-  // SNR, rounded and saturated to unsigned Q8.8
+  // SNR, rounded and saturated to unsigned Q8.8, the rounding half taken from the select lines
+  // The mantissa is at most 2^15, so the shifted and rounded value stays below 2^18.
+  logic [17:0] widened;
+  logic [17:0] half;
+  logic [17:0] rounded_value;
   logic [17:0] scaled;
 
   always_comb begin
-    scaled = (18'(mantissa) << scale_left) + scale_half;
-    if (scale_right[4]) begin
-      scaled = scaled >> 16;
+    widened = '0;
+    for (int amount = 0; amount < 3; amount++) begin
+      widened = widened | ({18{scale_left[amount]}} & (18'(mantissa) << amount));
     end
-    if (scale_right[3]) begin
-      scaled = scaled >> 8;
-    end
-    if (scale_right[2]) begin
-      scaled = scaled >> 4;
-    end
-    if (scale_right[1]) begin
-      scaled = scaled >> 2;
-    end
-    if (scale_right[0]) begin
-      scaled = scaled >> 1;
+    half = scale_right >> 1;
+    rounded_value = widened + half;
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
+      scaled[bit_index] = 1'b0;
+      for (int amount = 0; amount < 18; amount++) begin
+        if (bit_index + amount < 18) begin
+          scaled[bit_index] = scaled[bit_index] | (scale_right[amount] & rounded_value[bit_index + amount]);
+        end
+      end
     end
     snr = (|scaled[17:16]) ? 16'hFFFF : scaled[15:0];
   end

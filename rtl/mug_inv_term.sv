@@ -36,66 +36,62 @@ module mug_inv_term (
     .carry        (carry)
   );
 
-  // The product is shifted left by two and then right by length - 1, in five slices that each
-  // have their own shift register, offset by a different constant so that synthesis keeps them
-  // apart and each drives at most 22 muxes.
-  localparam int SLICES = 5;
-  localparam int SLICE_START [SLICES] = '{0, 7, 14, 20, 26};
-  localparam int SLICE_OFFSET [SLICES] = '{0, 3, 6, 9, 12};
-
+  // The product is shifted left by two and then right by length - 1. The shift is decoded to
+  // one select line for each of its 20 values, once for the low and once for the high half of the
+  // result. The two decodes start from different registers, so synthesis keeps them apart and
+  // every select register drives one gate for each of 16 result bits.
   logic [43:0] sum_stage;
   logic [43:0] carry_stage;
-  logic [4:0]  slice_shift_stage [SLICES];
+  logic [4:0]  low_stage;
+  logic [5:0]  high_stage;
   logic [5:0]  limit_stage;
 
   always_ff @(posedge clk) begin
     sum_stage <= sum;
     carry_stage <= carry;
-    for (int index = 0; index < SLICES; index++) begin
-      slice_shift_stage[index] <= length + 5'(SLICE_OFFSET[index] - 1);
-    end
+    low_stage <= length - 5'd1;
+    high_stage <= 6'(length) + 6'd30;
     limit_stage <= 6'(length) + 6'd31;
   end
 
   logic [43:0] product;
-  logic [4:0]  slice_shift [SLICES];
+  logic [19:0] low_select;
+  logic [19:0] high_select;
   logic [13:0] limit_mask;
 
   always_ff @(posedge clk) begin
     product <= sum_stage + carry_stage;
-    slice_shift <= slice_shift_stage;
+    for (int amount = 0; amount < 20; amount++) begin
+      low_select[amount] <= low_stage == 5'(amount);
+      high_select[amount] <= high_stage == 6'(amount + 31);
+    end
     for (int index = 0; index < 14; index++) begin
       limit_mask[index] <= 6'(32 + index) >= limit_stage;
     end
   end
 
   // scale and clamp to 32 bits
-  function automatic logic [6:0] slice(input logic [45:0] value, input logic [4:0] amount);
-    logic [45:0] shifted;
-    shifted = value;
-    for (int level = 4; level >= 0; level--) begin
-      if (amount[level]) begin
-        shifted = shifted >> (1 << level);
-      end
-    end
-    return shifted[6:0];
-  endfunction
-
-  logic [45:0] widened;
-  logic [34:0] scaled;
+  logic [51:0] widened;
+  logic [31:0] scaled;
   logic        overflow;
 
   always_comb begin
-    widened = {product, 2'b00};
-    scaled = '0;
-    for (int index = 0; index < SLICES; index++) begin
-      scaled[SLICE_START[index] +: 7] = slice(widened >> (SLICE_START[index] - SLICE_OFFSET[index]), slice_shift[index]);
+    widened = {6'b0, product, 2'b00};
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      scaled[bit_index] = 1'b0;
+      for (int amount = 0; amount < 20; amount++) begin
+        if (bit_index < 16) begin
+          scaled[bit_index] = scaled[bit_index] | (low_select[amount] & widened[bit_index + amount]);
+        end else begin
+          scaled[bit_index] = scaled[bit_index] | (high_select[amount] & widened[bit_index + amount]);
+        end
+      end
     end
     overflow = |(widened[45:32] & limit_mask);
   end
 
   always_ff @(posedge clk) begin
-    term <= overflow ? 32'hFFFFFFFF : scaled[31:0];
+    term <= overflow ? 32'hFFFFFFFF : scaled;
   end
 
 endmodule
