@@ -389,9 +389,29 @@ module mug_gram #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_done) begin
-      gram_wr_data <= assembled;
+  // The word register takes the last stage's valid and phase once for each
+  // quarter of its 64 bits. The copies are kept apart in synthesis, to hold
+  // the register fanout down.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_word_quarter
+    logic valid_copy;
+    logic phase_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        valid_copy <= 1'b0;
+      end else begin
+        valid_copy <= stage_valid[8];
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      phase_copy <= stage_phase[8];
+    end
+
+    always_ff @(posedge clk) begin
+      if (valid_copy && phase_copy == 1'(PHASES - 1)) begin
+        gram_wr_data[16 * quarter +: 16] <= assembled[16 * quarter +: 16];
+      end
     end
   end
 

@@ -20,63 +20,72 @@ module mug_gram_lane (
   assign second_sum = 13'(second_re) + 13'(second_im);
   assign second_difference = 13'(second_im) - 13'(second_re);
 
-  logic [1:0][19:0] common_partial;
-  logic [1:0][19:0] real_partial;
-  logic [1:0][19:0] imag_partial;
+  // Each product is built from four unsigned blocks (6 and 7 bits by 6 bits).
+  // Flipping the sign bits makes the operands unsigned, x + 2048 and
+  // y + 4096, and the cross terms of the offsets are subtracted in the sum.
+  logic [11:0] multiplicand [3];
+  logic [12:0] multiplier [3];
+  logic signed [24:0] full_product [3];
 
-  mug_multiplier #(
-    .A_WIDTH(12),
-    .B_WIDTH(13),
-    .SLICES(2)
-  ) u_common (
-    .clk      (clk),
-    .a        (second_re),
-    .b        (first_difference),
-    .partial  (common_partial),
-    .negative ()
-  );
+  assign multiplicand[0] = second_re ^ 12'h800;
+  assign multiplicand[1] = first_im ^ 12'h800;
+  assign multiplicand[2] = first_re ^ 12'h800;
+  assign multiplier[0] = first_difference ^ 13'h1000;
+  assign multiplier[1] = second_sum ^ 13'h1000;
+  assign multiplier[2] = second_difference ^ 13'h1000;
 
-  mug_multiplier #(
-    .A_WIDTH(12),
-    .B_WIDTH(13),
-    .SLICES(2)
-  ) u_real (
-    .clk      (clk),
-    .a        (first_im),
-    .b        (second_sum),
-    .partial  (real_partial),
-    .negative ()
-  );
+  for (genvar term = 0; term < 3; term++) begin : g_term
+    logic [1:0][1:0][12:0] partial;
+    logic [1:0][5:0]       multiplicand_held;
+    logic [1:0][6:0]       multiplier_held;
 
-  mug_multiplier #(
-    .A_WIDTH(12),
-    .B_WIDTH(13),
-    .SLICES(2)
-  ) u_imag (
-    .clk      (clk),
-    .a        (first_re),
-    .b        (second_difference),
-    .partial  (imag_partial),
-    .negative ()
-  );
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      for (genvar column = 0; column < 2; column++) begin : g_column
+        localparam int LOW = 7 * column;
+        localparam int WIDTH = 7 - column;
 
-  function automatic logic signed [24:0] product(input logic [1:0][19:0] partial);
-    return (25'($signed(partial[1])) <<< 7) + 25'($signed(partial[0]));
-  endfunction
+        logic [5:0]       held_a;
+        logic [WIDTH-1:0] held_b;
 
-  logic signed [24:0] common_product;
-  logic signed [24:0] real_product;
-  logic signed [24:0] imag_product;
+        mug_multiplier #(
+          .A_WIDTH (6),
+          .B_WIDTH (WIDTH),
+          .HOLD_A  (column == 0),
+          .HOLD_B  (row == 0)
+        ) u_block (
+          .clk     (clk),
+          .a       (multiplicand[term][6 * row +: 6]),
+          .b       (multiplier[term][LOW +: WIDTH]),
+          .partial (partial[row][column][6 + WIDTH - 1:0]),
+          .a_held  (held_a),
+          .b_held  (held_b)
+        );
 
-  always_ff @(posedge clk) begin
-    common_product <= product(common_partial);
-    real_product <= product(real_partial);
-    imag_product <= product(imag_partial);
+        if (column == 1) begin : g_narrow
+          assign partial[row][column][12] = 1'b0;
+        end
+        if (column == 0) begin : g_multiplicand_held
+          assign multiplicand_held[row] = held_a;
+        end
+        if (row == 0) begin : g_multiplier_held
+          assign multiplier_held[column] = 7'(held_b);
+        end
+      end
+    end
+
+    logic [12:0] multiplier_whole;
+
+    assign multiplier_whole = {multiplier_held[1][5:0], multiplier_held[0]};
+
+    always_ff @(posedge clk) begin
+      full_product[term] <= 25'(27'(partial[0][0]) + (27'(partial[0][1]) << 7) + (27'(partial[1][0]) << 6) + (27'(partial[1][1]) << 13)
+                          - (27'(multiplicand_held) << 12) - (27'(multiplier_whole) << 11) + 27'sd8388608);
+    end
   end
 
   always_ff @(posedge clk) begin
-    product_re <= common_product + real_product;
-    product_im <= common_product + imag_product;
+    product_re <= full_product[0] + full_product[1];
+    product_im <= full_product[0] + full_product[2];
   end
 
 endmodule

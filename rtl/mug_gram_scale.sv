@@ -11,28 +11,35 @@ module mug_gram_scale #(
   output logic signed [15:0]     gram_im
 );
 
-  // weight product, Q8.8
-  logic [2:0][23:0] weight_partial;
-  logic [32:0]      weight_sum;
-  logic [32:0]      weight_rounded;
-  logic [15:0]      weight_product;
-  logic [15:0]      weight_delay [2];
-  logic [15:0]      weight_delayed;
+  // weight product, Q8.8, from four 8 by 8 blocks
+  logic [1:0][1:0][15:0] weight_partial;
+  logic [32:0]           weight_sum;
+  logic [32:0]           weight_rounded;
+  logic [15:0]           weight_product;
+  logic [15:0]           weight_delay [2];
+  logic [15:0]           weight_delayed;
 
-  mug_multiplier #(
-    .A_WIDTH(17),
-    .B_WIDTH(17),
-    .SLICES(3)
-  ) u_weight_multiplier (
-    .clk      (clk),
-    .a        ({1'b0, weight_first}),
-    .b        ({1'b0, weight_second}),
-    .partial  (weight_partial),
-    .negative ()
-  );
+  for (genvar row = 0; row < 2; row++) begin : g_weight_row
+    for (genvar column = 0; column < 2; column++) begin : g_weight_column
+      logic [7:0] unused_first;
+      logic [7:0] unused_second;
+
+      mug_multiplier #(
+        .A_WIDTH (8),
+        .B_WIDTH (8)
+      ) u_weight_block (
+        .clk     (clk),
+        .a       (weight_first[8 * row +: 8]),
+        .b       (weight_second[8 * column +: 8]),
+        .partial (weight_partial[row][column]),
+        .a_held  (unused_first),
+        .b_held  (unused_second)
+      );
+    end
+  end
 
   always_ff @(posedge clk) begin
-    weight_sum <= (33'($signed(weight_partial[2])) <<< 12) + (33'($signed(weight_partial[1])) <<< 6) + 33'($signed(weight_partial[0]));
+    weight_sum <= 33'(weight_partial[0][0]) + (33'(weight_partial[0][1]) << 8) + (33'(weight_partial[1][0]) << 8) + (33'(weight_partial[1][1]) << 16);
   end
 
   // The rounded product of two 16-bit weights is at most 0xFFFE, so the
@@ -95,45 +102,63 @@ module mug_gram_scale #(
     return shifted[15:0];
   endfunction
 
-  // scale by the weight product to Q8.7
-  logic [2:0][22:0] scale_re_partial;
-  logic             scale_re_negative;
-  logic [2:0][22:0] scale_im_partial;
-  logic             scale_im_negative;
+  // Scale by the weight product to Q8.7, from four 8 by 8 blocks. Flipping
+  // the sign bit makes the narrowed entry unsigned, x + 32768, and the
+  // offset times the weight is subtracted in the sum.
+  logic [15:0]        narrow_offset [2];
+  logic [1:0]         positive_delay [2];
+  logic signed [17:0] scaled [2];
 
-  mug_multiplier #(
-    .A_WIDTH(16),
-    .B_WIDTH(17),
-    .SLICES(3)
-  ) u_scale_re (
-    .clk      (clk),
-    .a        (narrow(sum_re)),
-    .b        ({1'b0, weight_delayed}),
-    .partial  (scale_re_partial),
-    .negative (scale_re_negative)
-  );
+  assign narrow_offset[0] = narrow(sum_re) ^ 16'h8000;
+  assign narrow_offset[1] = narrow(sum_im) ^ 16'h8000;
 
-  mug_multiplier #(
-    .A_WIDTH(16),
-    .B_WIDTH(17),
-    .SLICES(3)
-  ) u_scale_im (
-    .clk      (clk),
-    .a        (narrow(sum_im)),
-    .b        ({1'b0, weight_delayed}),
-    .partial  (scale_im_partial),
-    .negative (scale_im_negative)
-  );
+  // sign of the narrowed entry, held beside the blocks
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      positive_delay[part] <= {positive_delay[part][0], narrow_offset[part][15]};
+    end
+  end
 
-  function automatic logic signed [17:0] scale(
-    input logic [2:0][22:0] partial,
-    input logic             negative
-  );
-    logic signed [32:0] full;
-    full = (33'($signed(partial[2])) <<< 12) + (33'($signed(partial[1])) <<< 6) + 33'($signed(partial[0]));
-    full = full + (negative ? 33'sd16383 : 33'sd16384);
-    return 18'(full >>> 15);
-  endfunction
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    logic [1:0][1:0][15:0] partial;
+    logic [1:0][7:0]       weight_held;
+
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      for (genvar column = 0; column < 2; column++) begin : g_column
+        logic [7:0] held_a;
+        logic [7:0] held_b;
+
+        mug_multiplier #(
+          .A_WIDTH (8),
+          .B_WIDTH (8),
+          .HOLD_B  (row == 0)
+        ) u_block (
+          .clk     (clk),
+          .a       (narrow_offset[part][8 * row +: 8]),
+          .b       (weight_delayed[8 * column +: 8]),
+          .partial (partial[row][column]),
+          .a_held  (held_a),
+          .b_held  (held_b)
+        );
+
+        if (row == 0) begin : g_weight_held
+          assign weight_held[column] = held_b;
+        end
+      end
+    end
+
+    // Round to nearest with ties away from zero. A negative entry takes
+    // 16383 and any other 16384, written as a carry so that the sign bit
+    // reaches one column of the adder only.
+    logic signed [33:0] full;
+
+    assign full = 34'(partial[0][0]) + (34'(partial[0][1]) << 8) + (34'(partial[1][0]) << 8) + (34'(partial[1][1]) << 16)
+                - (34'(weight_held) << 15) + 34'sd16383 + 34'(positive_delay[part][1]);
+
+    always_ff @(posedge clk) begin
+      scaled[part] <= 18'(full >>> 15);
+    end
+  end
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd32767) begin
@@ -146,15 +171,7 @@ module mug_gram_scale #(
   endfunction
 
   // saturation is left to the cycle that assembles the Gram word
-  logic signed [17:0] scaled_re;
-  logic signed [17:0] scaled_im;
-
-  always_ff @(posedge clk) begin
-    scaled_re <= scale(scale_re_partial, scale_re_negative);
-    scaled_im <= scale(scale_im_partial, scale_im_negative);
-  end
-
-  assign gram_re = saturate(scaled_re);
-  assign gram_im = saturate(scaled_im);
+  assign gram_re = saturate(scaled[0]);
+  assign gram_im = saturate(scaled[1]);
 
 endmodule

@@ -1,44 +1,47 @@
 module mug_multiplier #(
-  parameter int A_WIDTH = 12,
-  parameter int B_WIDTH = 12,
-  parameter int SLICES = 2,
-  localparam int SLICE_WIDTH = (B_WIDTH + SLICES - 1) / SLICES,
-  localparam int PARTIAL_WIDTH = A_WIDTH + SLICE_WIDTH + 1
+  parameter int A_WIDTH = 6,
+  parameter int B_WIDTH = 6,
+  parameter bit HOLD_A = 1'b0,
+  parameter bit HOLD_B = 1'b0
 ) (
-  input  logic                                   clk,
-  input  logic signed [A_WIDTH-1:0]              a,
-  input  logic signed [B_WIDTH-1:0]              b,
-  output logic [SLICES-1:0][PARTIAL_WIDTH-1:0]   partial,
-  output logic                                   negative
+  input  logic                         clk,
+  input  logic [A_WIDTH-1:0]           a,
+  input  logic [B_WIDTH-1:0]           b,
+  output logic [A_WIDTH+B_WIDTH-1:0]   partial,
+  output logic [A_WIDTH-1:0]           a_held,
+  output logic [B_WIDTH-1:0]           b_held
 );
 
-  // operand copies, one pair for this multiplier alone to keep register fanout low
-  logic signed [A_WIDTH-1:0] a_copy;
-  logic signed [B_WIDTH-1:0] b_copy;
+  // One block of a larger product, unsigned. Every block keeps its own copy
+  // of its operand bits, so that an operand bit reaches the partial-product
+  // gates of this block alone and its register fanout stays low.
+  logic [A_WIDTH-1:0] a_copy;
+  logic [B_WIDTH-1:0] b_copy;
 
   always_ff @(posedge clk) begin
     a_copy <= a;
     b_copy <= b;
   end
 
-  // one partial product for each slice of b, the top slice signed
-  logic signed [SLICES*SLICE_WIDTH-1:0] b_extended;
-  logic signed [SLICE_WIDTH:0]          slice [SLICES];
-
-  assign b_extended = (SLICES * SLICE_WIDTH)'(b_copy);
-
-  always_comb begin
-    for (int index = 0; index < SLICES - 1; index++) begin
-      slice[index] = $signed({1'b0, b_extended[index * SLICE_WIDTH +: SLICE_WIDTH]});
-    end
-    slice[SLICES - 1] = (SLICE_WIDTH + 1)'($signed(b_extended[(SLICES - 1) * SLICE_WIDTH +: SLICE_WIDTH]));
+  always_ff @(posedge clk) begin
+    partial <= a_copy * b_copy;
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < SLICES; index++) begin
-      partial[index] <= a_copy * slice[index];
+  // operand bits held beside the product, for the caller's sign correction
+  if (HOLD_A) begin : g_hold_a
+    always_ff @(posedge clk) begin
+      a_held <= a_copy;
     end
-    negative <= a_copy[A_WIDTH-1] ^ b_copy[B_WIDTH-1];
+  end else begin : g_drop_a
+    assign a_held = '0;
+  end
+
+  if (HOLD_B) begin : g_hold_b
+    always_ff @(posedge clk) begin
+      b_held <= b_copy;
+    end
+  end else begin : g_drop_b
+    assign b_held = '0;
   end
 
 endmodule

@@ -77,34 +77,42 @@ module mug_recon (
     entry_station <= read2_station;
   end
 
-  // loop slots
-  logic [1:0] slot_counter;
-  logic [1:0] next_slot;
-
-  assign next_slot = (slot_counter == 2'd2) ? 2'd0 : slot_counter + 2'd1;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      slot_counter <= 2'd0;
-    end else begin
-      slot_counter <= next_slot;
-    end
-  end
-
   // Each of the three vectors in the loop keeps its tone word, less psi41,
-  // in its own slot. The slot in stage B is the one written by a read landing
-  // now, and in that case the vector in stage B is on its last rotation.
-  logic [56:0] slot_word [3];
-  logic [56:0] stage_word;
-  logic        entering;
+  // in a ring of three slots that turns once a cycle, so that the slot of
+  // the vector in stage B is always the last one. A read landing now
+  // replaces that slot, and in that case its vector is on its last rotation.
+  localparam int SLOT_GROUPS = 6;
+  localparam int SLOT_GROUP_WIDTH = 10;
 
-  assign entering = grant_history[2];
-  assign stage_word = slot_word[next_slot];
+  logic [56:0]            stage_word;
+  logic [56:0]            landing_word;
+  logic [SLOT_GROUPS-1:0] entering_copy;
 
-  always_ff @(posedge clk) begin
-    if (entering) begin
-      slot_word[next_slot] <= {angle_rd_data[63:48], angle_rd_data[40:0]};
+  assign landing_word = {angle_rd_data[63:48], angle_rd_data[40:0]};
+
+  // The entering flag steers all 57 bits of the ring, so it is copied once
+  // for each group of ten bits. The copies are kept apart in synthesis.
+  for (genvar group = 0; group < SLOT_GROUPS; group++) begin : g_slot_group
+    localparam int LOW = SLOT_GROUP_WIDTH * group;
+    localparam int WIDTH = (group == SLOT_GROUPS - 1) ? 57 - LOW : SLOT_GROUP_WIDTH;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        entering_copy[group] <= 1'b0;
+      end else begin
+        entering_copy[group] <= grant_history[1];
+      end
     end
+
+    logic [WIDTH-1:0] slot_word [3];
+
+    always_ff @(posedge clk) begin
+      slot_word[0] <= entering_copy[group] ? landing_word[LOW +: WIDTH] : slot_word[2];
+      slot_word[1] <= slot_word[0];
+      slot_word[2] <= slot_word[1];
+    end
+
+    assign stage_word[LOW +: WIDTH] = slot_word[2];
   end
 
   // loop stages
@@ -143,22 +151,25 @@ module mug_recon (
   logic signed [11:0] c_re2;
   logic signed [11:0] c_re3;
 
-  // stage C merge controls, decoded in stage B
-  logic c_write_re0;
-  logic c_write_re1_cosine;
-  logic c_write_re1_sine;
-  logic c_write_re2;
-  logic c_write_re3;
-  logic c_write_im0;
-  logic c_write_im1;
-  logic c_operand_rotated;
-  logic c_operand_re1;
+  // Stage C merge controls, decoded in stage B. Each is registered once for
+  // each half of the twelve bits it steers, and the copies are kept apart in
+  // synthesis, to hold the register fanout down.
+  logic [1:0] c_write_re0;
+  logic [1:0] c_write_re1_cosine;
+  logic [1:0] c_write_re1_sine;
+  logic [1:0] c_write_re2;
+  logic [1:0] c_write_re3;
+  logic [1:0] c_write_im0;
+  logic [1:0] c_write_im1;
+  logic [1:0] c_operand_rotated;
+  logic [1:0] c_operand_re1;
+  logic [1:0] c_operand_one;
 
-  // table indices for the next rotation
-  logic [6:0] c_cosine_index;
-  logic [6:0] c_sine_index;
-  logic       c_cosine_negate;
-  logic       c_sine_negate;
+  // table values for the next rotation
+  logic [10:0] c_cosine_magnitude;
+  logic [10:0] c_sine_magnitude;
+  logic        c_cosine_negate;
+  logic        c_sine_negate;
 
   logic signed [11:0] rotated_cosine;
   logic signed [11:0] rotated_sine;
@@ -168,62 +179,88 @@ module mug_recon (
   logic [1:0] quadrant;
   logic [6:0] index;
 
+  // The angle select has its own copies of the rotation count and of the
+  // entering flag, kept apart in synthesis, because it is nine bits wide.
+  logic [2:0] b_rotation_code;
+  logic       entering_code;
+
+  (* keep *) always_ff @(posedge clk) begin
+    b_rotation_code <= a_rotation;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entering_code <= 1'b0;
+    end else begin
+      entering_code <= grant_history[1];
+    end
+  end
+
   always_comb begin
-    case (b_rotation)
+    case (b_rotation_code)
       3'd0: next_code = {2'b00, stage_word[40:34]};
       3'd1: next_code = {2'b00, stage_word[33:27]};
       3'd2: next_code = stage_word[8:0];
       3'd3: next_code = stage_word[17:9];
       default: next_code = stage_word[26:18];
     endcase
-    if (entering) begin
+    if (entering_code) begin
       next_code = {2'b00, angle_rd_data[47:41]};
     end
   end
 
   // quadrant fold, a psi code is a phi code in quadrant 0
+  logic [6:0]  cosine_index;
+  logic [6:0]  sine_index;
+  logic [10:0] cosine_magnitude;
+  logic [10:0] sine_magnitude;
+
   assign quadrant = next_code[8:7];
   assign index = next_code[6:0];
+  assign cosine_index = quadrant[0] ? index : ~index;
+  assign sine_index = quadrant[0] ? ~index : index;
 
-  always_ff @(posedge clk) begin
-    c_cosine_index <= quadrant[0] ? index : ~index;
-    c_sine_index <= quadrant[0] ? ~index : index;
-    c_cosine_negate <= quadrant[1] ^ quadrant[0];
-    c_sine_negate <= quadrant[1];
-  end
-
-  // table lookup
-  logic [10:0]        cosine_magnitude;
-  logic [10:0]        sine_magnitude;
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-
+  // The table is read before the register, not after it. A registered
+  // index would reach every gate of the table and break the fanout limit.
   mug_sine_table u_cosine_table (
-    .index (c_cosine_index),
+    .index (cosine_index),
     .value (cosine_magnitude)
   );
 
   mug_sine_table u_sine_table (
-    .index (c_sine_index),
+    .index (sine_index),
     .value (sine_magnitude)
   );
 
-  assign cosine = c_cosine_negate ? -$signed({1'b0, cosine_magnitude}) : $signed({1'b0, cosine_magnitude});
-  assign sine = c_sine_negate ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
+  always_ff @(posedge clk) begin
+    c_cosine_magnitude <= cosine_magnitude;
+    c_sine_magnitude <= sine_magnitude;
+    c_cosine_negate <= quadrant[1] ^ quadrant[0];
+    c_sine_negate <= quadrant[1];
+  end
+
+  // sign
+  logic signed [11:0] cosine;
+  logic signed [11:0] sine;
+
+  assign cosine = c_cosine_negate ? -$signed({1'b0, c_cosine_magnitude}) : $signed({1'b0, c_cosine_magnitude});
+  assign sine = c_sine_negate ? -$signed({1'b0, c_sine_magnitude}) : $signed({1'b0, c_sine_magnitude});
 
   // operand of the next rotation, 1.0 for a vector entering the loop
   logic signed [11:0] operand;
 
   always_comb begin
-    if (c_operand_rotated) begin
-      operand = rotated_cosine;
-    end else if (c_operand_re1) begin
-      operand = c_re1;
-    end else begin
-      operand = c_re2;
-    end
-    if (grant_history[3]) begin
-      operand = 12'sd1024;
+    for (int half = 0; half < 2; half++) begin
+      if (c_operand_rotated[half]) begin
+        operand[6 * half +: 6] = rotated_cosine[6 * half +: 6];
+      end else if (c_operand_re1[half]) begin
+        operand[6 * half +: 6] = c_re1[6 * half +: 6];
+      end else begin
+        operand[6 * half +: 6] = c_re2[6 * half +: 6];
+      end
+      if (c_operand_one[half]) begin
+        operand[6 * half +: 6] = 6'(12'sd1024 >> (6 * half));
+      end
     end
   end
 
@@ -245,8 +282,18 @@ module mug_recon (
     end
   end
 
+  logic a_entering;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a_entering <= 1'b0;
+    end else begin
+      a_entering <= grant_history[2];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (grant_history[3]) begin
+    if (a_entering) begin
       a_rotation <= 3'd0;
       a_tone <= entry_tone;
       a_station <= entry_station;
@@ -258,12 +305,14 @@ module mug_recon (
   end
 
   always_ff @(posedge clk) begin
-    a_re0 <= c_write_re0 ? rotated_cosine : c_re0;
-    a_re1 <= c_write_re1_cosine ? rotated_cosine : (c_write_re1_sine ? rotated_sine : c_re1);
-    a_re2 <= c_write_re2 ? rotated_sine : c_re2;
-    a_re3 <= c_write_re3 ? rotated_sine : c_re3;
-    a_im0 <= c_write_im0 ? rotated_sine : c_im0;
-    a_im1 <= c_write_im1 ? rotated_sine : c_im1;
+    for (int half = 0; half < 2; half++) begin
+      a_re0[6 * half +: 6] <= c_write_re0[half] ? rotated_cosine[6 * half +: 6] : c_re0[6 * half +: 6];
+      a_re1[6 * half +: 6] <= c_write_re1_cosine[half] ? rotated_cosine[6 * half +: 6] : (c_write_re1_sine[half] ? rotated_sine[6 * half +: 6] : c_re1[6 * half +: 6]);
+      a_re2[6 * half +: 6] <= c_write_re2[half] ? rotated_sine[6 * half +: 6] : c_re2[6 * half +: 6];
+      a_re3[6 * half +: 6] <= c_write_re3[half] ? rotated_sine[6 * half +: 6] : c_re3[6 * half +: 6];
+      a_im0[6 * half +: 6] <= c_write_im0[half] ? rotated_sine[6 * half +: 6] : c_im0[6 * half +: 6];
+      a_im1[6 * half +: 6] <= c_write_im1[half] ? rotated_sine[6 * half +: 6] : c_im1[6 * half +: 6];
+    end
   end
 
   // stage A to stage B
@@ -308,15 +357,29 @@ module mug_recon (
     c_im1 <= b_im1;
     c_re2 <= b_re2;
     c_re3 <= b_re3;
-    c_write_re0 <= b_rotation <= 3'd3;
-    c_write_re1_cosine <= b_rotation == 3'd4;
-    c_write_re1_sine <= b_rotation == 3'd2;
-    c_write_re2 <= b_rotation == 3'd1;
-    c_write_re3 <= b_rotation == 3'd0;
-    c_write_im0 <= b_rotation == 3'd3;
-    c_write_im1 <= b_rotation == 3'd4;
-    c_operand_rotated <= b_rotation <= 3'd2;
-    c_operand_re1 <= b_rotation == 3'd3;
+  end
+
+  // A vector entering the loop takes 1.0 as its operand.
+  for (genvar half = 0; half < 2; half++) begin : g_merge_half
+    (* keep *) always_ff @(posedge clk) begin
+      c_write_re0[half] <= b_rotation <= 3'd3;
+      c_write_re1_cosine[half] <= b_rotation == 3'd4;
+      c_write_re1_sine[half] <= b_rotation == 3'd2;
+      c_write_re2[half] <= b_rotation == 3'd1;
+      c_write_re3[half] <= b_rotation == 3'd0;
+      c_write_im0[half] <= b_rotation == 3'd3;
+      c_write_im1[half] <= b_rotation == 3'd4;
+      c_operand_rotated[half] <= b_rotation <= 3'd2;
+      c_operand_re1[half] <= b_rotation == 3'd3;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        c_operand_one[half] <= 1'b0;
+      end else begin
+        c_operand_one[half] <= grant_history[2];
+      end
+    end
   end
 
   // vector write
