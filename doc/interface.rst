@@ -94,7 +94,7 @@ of the results or of the readout holds work inside the block.
                    commands were waiting to issue. At most four commands wait at once.
    ``res_``        The three beats of a result are offered back to back and each waits for
                    ``res_ready``. An evaluate's header beat is offered at the earliest 5
-                   cycles after its last per-tone SNR, a readout's 2 cycles after its last
+                   cycles after its last per-tone SNR, a readout's 3 cycles after its last
                    vector beat transfers, and a rejected command's 1 cycle after it reaches
                    the head of the result order.
    ``vec_``        One beat a cycle while ``vec_ready`` is high, less the read slots that the

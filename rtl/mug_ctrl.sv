@@ -91,7 +91,7 @@ module mug_ctrl (
   localparam logic [1:0] BUFFER_FULL = 2'd2;
   localparam logic [1:0] BUFFER_DRAINING = 2'd3;
 
-  localparam int READOUT_CREDITS = 4;
+  localparam int READOUT_CREDITS = 5;
   localparam int SKID_DEPTH = READOUT_CREDITS - 1;
 
   typedef struct packed {
@@ -222,24 +222,37 @@ module mug_ctrl (
   logic [2:0]  readout_credits_next;
   logic        readout_last_first;
   logic        readout_last_second;
-  logic        vec_valid_reg;
-  logic        vec_last;
-  logic        vec_accept;
-  logic        vec_load;
+  logic         vec_valid_reg;
+  logic         vec_last;
+  logic         vec_load;
+  logic         vec_taken;
+  logic         vec_taken_last;
   logic [128:0] skid [SKID_DEPTH];
-  logic [1:0]  skid_count;
-  logic [1:0]  skid_push_index;
-  logic        readout_finished;
-  logic [2:0]  readouts_finished;
-  logic        readout_reported;
+  logic [1:0]   skid_write_pointer;
+  logic [1:0]   skid_read_pointer;
+  logic [2:0]   skid_count;
+  logic [2:0]   skid_count_written;
+  logic         skid_available;
+  logic         skid_pop;
+  logic [128:0] skid_head;
+  logic [2:0]   readouts_finished;
+  logic         readout_reported;
 
   // result port
   logic        res_valid_reg;
   logic [1:0]  res_beat;
   logic        res_evaluate;
   logic        res_advance;
+  logic        res_continue;
+  logic        res_start;
+  logic [63:0] res_second;
+  logic [63:0] res_third;
+  logic        res_started;
 
   // status
+  logic        header_error_seen;
+  logic        rejected_seen;
+  logic        group_finished;
   logic [15:0] header_error_count;
   logic [15:0] rejected_count;
   logic [31:0] group_count;
@@ -349,7 +362,11 @@ module mug_ctrl (
     end else begin
       queue_count <= queue_count_next;
       // room for the command register and one more beat
-      cmd_ready_reg <= (queue_count_next + {2'd0, cmd_accept}) <= 3'd3;
+      if (cmd_accept) begin
+        cmd_ready_reg <= queue_count_next <= 3'd2;
+      end else begin
+        cmd_ready_reg <= queue_count_next <= 3'd3;
+      end
       for (int index = 0; index < 4; index++) begin
         if (queue_pop && index < 3) begin
           queue[index] <= queue[index + 1];
@@ -604,7 +621,8 @@ module mug_ctrl (
     end
   end
 
-  assign readout_credits_next = readout_credits_used + {2'd0, readout_rd_grant} - {2'd0, vec_accept};
+  // a credit returns one cycle after its beat leaves, from the registered transfer
+  assign readout_credits_next = readout_credits_used + {2'd0, readout_rd_grant} - {2'd0, vec_taken};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -639,45 +657,51 @@ module mug_ctrl (
   end
 
   // precoder port, with a skid buffer for the reads in flight
-  assign vec_accept = vec_valid_reg & vec_ready;
+  // Read data is always written to the skid buffer, so vec_ready reaches only the output register select and the
+  // pointers. The output register takes the returning word directly when the buffer is empty.
   assign vec_load = ~vec_valid_reg | vec_ready;
   assign vec_valid = vec_valid_reg & reset_n;
-  assign skid_push_index = skid_count - {1'b0, vec_load && skid_count != 2'd0};
+  assign skid_available = (skid_count != 3'd0) | readout_rd_valid;
+  assign skid_pop = vec_load & skid_available;
+  assign skid_head = (skid_count != 3'd0) ? skid[skid_read_pointer] : {readout_last_second, readout_rd_data};
+  assign skid_count_written = skid_count + {2'd0, readout_rd_valid};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_write_pointer <= '0;
+      for (int index = 0; index < SKID_DEPTH; index++) begin
+        skid[index] <= '0;
+      end
+    end else if (readout_rd_valid) begin
+      skid[skid_write_pointer] <= {readout_last_second, readout_rd_data};
+      skid_write_pointer <= skid_write_pointer + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       vec_valid_reg <= 1'b0;
       vec_data <= '0;
       vec_last <= 1'b0;
+      skid_read_pointer <= '0;
       skid_count <= '0;
-      for (int index = 0; index < SKID_DEPTH; index++) begin
-        skid[index] <= '0;
-      end
+      vec_taken <= 1'b0;
+      vec_taken_last <= 1'b0;
     end else begin
       if (vec_load) begin
-        if (skid_count != 2'd0) begin
-          vec_valid_reg <= 1'b1;
-          {vec_last, vec_data} <= skid[0];
-          for (int index = 0; index < SKID_DEPTH - 1; index++) begin
-            skid[index] <= skid[index + 1];
-          end
-        end else if (readout_rd_valid) begin
-          vec_valid_reg <= 1'b1;
-          {vec_last, vec_data} <= {readout_last_second, readout_rd_data};
-        end else begin
-          vec_valid_reg <= 1'b0;
-        end
+        vec_valid_reg <= skid_available;
+        {vec_last, vec_data} <= skid_head;
       end
-      if (readout_rd_valid && (!vec_load || skid_count != 2'd0)) begin
-        skid[skid_push_index] <= {readout_last_second, readout_rd_data};
+      if (skid_pop) begin
+        skid_read_pointer <= skid_read_pointer + 2'd1;
+        skid_count <= skid_count_written - 3'd1;
+      end else begin
+        skid_count <= skid_count_written;
       end
-      skid_count <= skid_count
-                  + {1'b0, readout_rd_valid && (!vec_load || skid_count != 2'd0)}
-                  - {1'b0, vec_load && skid_count != 2'd0};
+      vec_taken <= vec_valid_reg & vec_ready;
+      vec_taken_last <= vec_valid_reg & vec_ready & vec_last;
     end
   end
-
-  assign readout_finished = vec_accept & vec_last;
 
   // result order, fixed when a command leaves the queue
   assign order_head = order[0];
@@ -688,8 +712,7 @@ module mug_ctrl (
   assign order_ready = (order_count != 3'd0)
                      && (order_head.evaluate ? (result_count != 2'd0)
                                            : (!order_head.readout || readouts_finished != 3'd0));
-  assign res_advance = ~res_valid_reg | res_ready;
-  assign order_pop = res_advance & res_valid_reg & (res_beat == 2'd1);
+  assign order_pop = res_started;
   assign readout_reported = order_pop & order_head.readout;
 
   always_ff @(posedge clk) begin
@@ -709,12 +732,32 @@ module mug_ctrl (
         end
       end
       order_count <= order_count + {2'd0, queue_pop} - {2'd0, order_pop};
-      readouts_finished <= readouts_finished + {2'd0, readout_finished} - {2'd0, readout_reported};
+      readouts_finished <= readouts_finished + {2'd0, vec_taken_last} - {2'd0, readout_reported};
     end
   end
 
   // result port, three beats a command
+  // The two data beats are staged while no message is under way, so res_ready only selects the next beat. The
+  // order entry and the result leave their queues one cycle after the header is loaded, before the third beat.
   assign res_valid = res_valid_reg & reset_n;
+  assign res_advance = ~res_valid_reg | res_ready;
+  assign res_continue = res_valid_reg & (res_beat != 2'd2);
+  assign res_start = res_advance & ~res_continue & order_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_second <= '0;
+      res_third <= '0;
+    end else if (!res_continue) begin
+      if (order_head.evaluate) begin
+        res_second <= result_queue[0][63:0];
+        res_third <= result_queue[0][127:64];
+      end else begin
+        res_second <= '0;
+        res_third <= '0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -723,14 +766,12 @@ module mug_ctrl (
       res_beat <= '0;
       res_evaluate <= 1'b0;
     end else if (res_advance) begin
-      if (res_valid_reg && res_beat != 2'd2) begin
+      if (res_continue) begin
         res_beat <= res_beat + 2'd1;
-        if (!order_head.evaluate) begin
-          res_data <= '0;
-        end else if (res_beat == 2'd0) begin
-          res_data <= result_queue[0][63:0];
+        if (res_beat == 2'd0) begin
+          res_data <= res_second;
         end else begin
-          res_data <= result_queue[0][127:64];
+          res_data <= res_third;
         end
       end else if (order_ready) begin
         res_valid_reg <= 1'b1;
@@ -743,6 +784,21 @@ module mug_ctrl (
     end
   end
 
+  // port events, registered before they reach the queues and counters
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      res_started <= 1'b0;
+      header_error_seen <= 1'b0;
+      rejected_seen <= 1'b0;
+      group_finished <= 1'b0;
+    end else begin
+      res_started <= res_start;
+      header_error_seen <= header_error;
+      rejected_seen <= command_valid && command_status != STATUS_OK;
+      group_finished <= res_ready & res_valid_reg & (res_beat == 2'd2) & res_evaluate;
+    end
+  end
+
   // status counters
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -752,15 +808,15 @@ module mug_ctrl (
     end else begin
       if (clear_header_errors) begin
         header_error_count <= '0;
-      end else if (header_error && header_error_count != 16'hFFFF) begin
+      end else if (header_error_seen && header_error_count != 16'hFFFF) begin
         header_error_count <= header_error_count + 16'd1;
       end
       if (clear_rejected) begin
         rejected_count <= '0;
-      end else if (command_valid && command_status != STATUS_OK && rejected_count != 16'hFFFF) begin
+      end else if (rejected_seen && rejected_count != 16'hFFFF) begin
         rejected_count <= rejected_count + 16'd1;
       end
-      if (res_valid_reg && res_ready && res_beat == 2'd2 && res_evaluate) begin
+      if (group_finished) begin
         group_count <= group_count + 32'd1;
       end
     end
@@ -783,7 +839,13 @@ module mug_ctrl (
               | (result_count != 2'd0)
               | readout_active
               | (readout_credits_used != 3'd0)
-              | (readouts_finished != 3'd0);
+              | (skid_count != 3'd0)
+              | vec_taken
+              | (readouts_finished != 3'd0)
+              | res_started
+              | header_error_seen
+              | rejected_seen
+              | group_finished;
 
   assign inv_active = inv_slot_valid | (reduce_count != 2'd0);
 

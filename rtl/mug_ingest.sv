@@ -34,11 +34,11 @@ module mug_ingest (
 
   logic        beat_valid;
   logic        beat_is_tone;
-  logic [5:0]  beat_tone;
   logic [63:0] beat_data;
 
   logic        in_report;
   logic [5:0]  tone;
+  logic        port_in_report;
   logic [2:0]  station;
   logic        held;
 
@@ -64,13 +64,16 @@ module mug_ingest (
   assign header_station = beat_data[2:0];
   assign header_error = header_check & ~header_good;
 
+  // The framing follows the writes, one cycle behind the port, so fb_valid only selects. While the last tone is
+  // written, the beat at the port is already the next header.
+  assign port_in_report = in_report & ~report_done;
+
   // beat register and report framing
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready <= 1'b1;
       beat_valid <= 1'b0;
       beat_is_tone <= 1'b0;
-      beat_tone <= '0;
       beat_data <= '0;
       in_report <= 1'b0;
       tone <= '0;
@@ -81,19 +84,19 @@ module mug_ingest (
 
       if (accept) begin
         beat_data <= fb_data;
-        beat_is_tone <= in_report;
-        beat_tone <= tone;
+        beat_is_tone <= port_in_report;
       end
 
-      if (accept && in_report) begin
+      if (tone_write) begin
         tone <= tone + 6'd1;
-        if (tone == 6'd63) begin
-          in_report <= 1'b0;
-        end
+      end
+
+      if (report_done) begin
+        in_report <= 1'b0;
       end
 
       // a header closes the port until it has been checked
-      if (accept && !in_report) begin
+      if (accept && !port_in_report) begin
         ready <= 1'b0;
       end
 
@@ -122,11 +125,11 @@ module mug_ingest (
 
   // tone write, which wins its macro over the reconstruction read
   assign tone_write = beat_valid & beat_is_tone;
-  assign write_addr = {station, beat_tone[5:1]};
-  assign write_bank0 = tone_write & ~beat_tone[0];
-  assign write_bank1 = tone_write & beat_tone[0];
+  assign write_addr = {station, tone[5:1]};
+  assign write_bank0 = tone_write & ~tone[0];
+  assign write_bank1 = tone_write & tone[0];
 
-  assign report_done = tone_write && (beat_tone == 6'd63);
+  assign report_done = tone_write && (tone == 6'd63);
   assign report_station = station;
 
   assign angle_rd_grant = angle_rd_req & ~(angle_rd_bank ? write_bank1 : write_bank0);

@@ -251,7 +251,7 @@ module mug_ctrl_smoke_tb;
     int cycles;
     cycles = 0;
     while (expect_tag.size() != 0) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       cycles++;
       if (cycles > 20000) begin
         $display("ERROR no progress, %0d results outstanding", expect_tag.size());
@@ -274,6 +274,7 @@ module mug_ctrl_smoke_tb;
         $fatal(1);
       end
     end while (data !== value);
+    @(negedge core_clk);
   endtask
 
   // result and vector monitors
