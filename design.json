@@ -22,6 +22,9 @@
     "rtl/mug_inv_factor.sv",
     "rtl/mug_inv_dot.sv",
     "rtl/mug_inv_term.sv",
+    "rtl/mug_inv_operand.sv",
+    "rtl/mug_inv_select.sv",
+    "rtl/mug_inv_ring.sv",
     "rtl/mug_inv_hold.sv",
     "rtl/mug_inv.sv",
     "rtl/mug_reduce.sv",

@@ -254,51 +254,16 @@ module mug_inv (
 
   assign busy = active || (|flight) || snr_valid || start_valid;
 
-  // Each unit's operand select has its own copy of the phase counter. The copies keep the select
-  // nets short, and synthesis cannot merge them because every copy counts from its own output.
-  logic [2:0] pivot_phase;
-  logic [2:0] user_phase;
-  logic [2:0] factor_phase;
-  logic [2:0] cross_phase;
-  logic [2:0] dot_phase [6];
-  logic [2:0] term_phase [2];
-
-  function automatic logic [2:0] advance(input logic [2:0] value);
-    return (value == 3'd4) ? 3'd0 : value + 3'd1;
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pivot_phase <= '0;
-      user_phase <= '0;
-      factor_phase <= '0;
-      cross_phase <= '0;
-      dot_phase <= '{default: '0};
-      term_phase <= '{default: '0};
-    end else begin
-      pivot_phase <= advance(pivot_phase);
-      user_phase <= advance(user_phase);
-      factor_phase <= advance(factor_phase);
-      cross_phase <= advance(cross_phase);
-      for (int unit = 0; unit < 6; unit++) begin
-        dot_phase[unit] <= advance(dot_phase[unit]);
-      end
-      for (int unit = 0; unit < 2; unit++) begin
-        term_phase[unit] <= advance(term_phase[unit]);
-      end
-    end
-  end
-
   // Gram words of the current tone
   logic [63:0] word0 [3];
   logic [63:0] word1 [3];
   logic [63:0] word2 [3];
   logic [63:0] word3 [2];
 
-  mug_inv_hold #(.WIDTH(64), .DEPTH(3)) u_word0 (.clk, .load(phase == 3'd2), .data(gram_rd_data), .level(word0));
-  mug_inv_hold #(.WIDTH(64), .DEPTH(3)) u_word1 (.clk, .load(phase == 3'd3), .data(gram_rd_data), .level(word1));
-  mug_inv_hold #(.WIDTH(64), .DEPTH(3)) u_word2 (.clk, .load(phase == 3'd4), .data(gram_rd_data), .level(word2));
-  mug_inv_hold #(.WIDTH(64), .DEPTH(2)) u_word3 (.clk, .load(phase == 3'd0), .data(gram_rd_data), .level(word3));
+  mug_inv_hold #(.WIDTH(64), .DEPTH(3), .PHASE(2)) u_word0 (.clk, .reset_n, .data (gram_rd_data), .level (word0));
+  mug_inv_hold #(.WIDTH(64), .DEPTH(3), .PHASE(3)) u_word1 (.clk, .reset_n, .data (gram_rd_data), .level (word1));
+  mug_inv_hold #(.WIDTH(64), .DEPTH(3), .PHASE(4)) u_word2 (.clk, .reset_n, .data (gram_rd_data), .level (word2));
+  mug_inv_hold #(.WIDTH(64), .DEPTH(2), .PHASE(0)) u_word3 (.clk, .reset_n, .data (gram_rd_data), .level (word3));
 
   logic [19:0] entry00;
   logic [19:0] entry11;
@@ -340,8 +305,14 @@ module mug_inv (
   logic [31:0]    first_term;
   logic [31:0]    second_term;
   logic [20:0]    pivot_reciprocal;
+  logic [15:0]    pivot_mantissa_next;
+  logic [5:0]     pivot_length_next;
+  logic [20:0]    pivot_reciprocal_next;
+  logic [39:0]    factor_next;
+  logic [19:0]    cross_factor_next;
 
   assign pivot_reciprocal = {pivot_length[4:0], pivot_mantissa};
+  assign pivot_reciprocal_next = {pivot_length_next[4:0], pivot_mantissa_next};
 
   // held results, level k of a hold is read 5k to 5k+4 cycles after its load
   logic [39:0] factor01 [3];
@@ -376,243 +347,331 @@ module mug_inv (
   logic [25:0] square13 [1];
   logic [25:0] square23 [1];
 
-  mug_inv_hold #(.WIDTH(40), .DEPTH(3)) u_factor01 (.clk, .load(phase == 3'd2), .data(factor), .level(factor01));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_factor02 (.clk, .load(phase == 3'd0), .data(factor), .level(factor02));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_factor03 (.clk, .load(phase == 3'd1), .data(factor), .level(factor03));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(3)) u_factor12 (.clk, .load(phase == 3'd3), .data(factor), .level(factor12));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(1)) u_factor23 (.clk, .load(phase == 3'd4), .data(factor), .level(factor23));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(3), .PHASE(2)) u_factor01 (.clk, .reset_n, .data (factor), .level (factor01));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(0)) u_factor02 (.clk, .reset_n, .data (factor), .level (factor02));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(1)) u_factor03 (.clk, .reset_n, .data (factor), .level (factor03));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(3), .PHASE(3)) u_factor12 (.clk, .reset_n, .data (factor), .level (factor12));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(1), .PHASE(4)) u_factor23 (.clk, .reset_n, .data (factor), .level (factor23));
 
-  mug_inv_hold #(.WIDTH(20), .DEPTH(3)) u_factor13_real (.clk, .load(phase == 3'd3), .data(cross_factor), .level(factor13_real));
-  mug_inv_hold #(.WIDTH(20), .DEPTH(3)) u_factor13_imag (.clk, .load(phase == 3'd4), .data(cross_factor), .level(factor13_imag));
+  mug_inv_hold #(.WIDTH(20), .DEPTH(3), .PHASE(3)) u_factor13_real (.clk, .reset_n, .data (cross_factor), .level (factor13_real));
+  mug_inv_hold #(.WIDTH(20), .DEPTH(3), .PHASE(4)) u_factor13_imag (.clk, .reset_n, .data (cross_factor), .level (factor13_imag));
 
-  mug_inv_hold #(.WIDTH(40), .DEPTH(1)) u_inverse01 (.clk, .load(phase == 3'd2), .data(negate_complex(factor)), .level(inverse01));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(1)) u_inverse12 (.clk, .load(phase == 3'd3), .data(negate_complex(factor)), .level(inverse12));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(1)) u_inverse23 (.clk, .load(phase == 3'd4), .data(negate_complex(factor)), .level(inverse23));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(1), .PHASE(2)) u_inverse01 (.clk, .reset_n, .data (negate_complex(factor)), .level (inverse01));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(1), .PHASE(3)) u_inverse12 (.clk, .reset_n, .data (negate_complex(factor)), .level (inverse12));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(1), .PHASE(4)) u_inverse23 (.clk, .reset_n, .data (negate_complex(factor)), .level (inverse23));
 
-  mug_inv_hold #(.WIDTH(21), .DEPTH(3)) u_reciprocal0 (.clk, .load(phase == 3'd4), .data(pivot_reciprocal), .level(reciprocal0));
-  mug_inv_hold #(.WIDTH(21), .DEPTH(3)) u_reciprocal1 (.clk, .load(phase == 3'd0), .data(pivot_reciprocal), .level(reciprocal1));
-  mug_inv_hold #(.WIDTH(21), .DEPTH(2)) u_reciprocal2 (.clk, .load(phase == 3'd1), .data(pivot_reciprocal), .level(reciprocal2));
-  mug_inv_hold #(.WIDTH(21), .DEPTH(1)) u_reciprocal3 (.clk, .load(phase == 3'd2), .data(pivot_reciprocal), .level(reciprocal3));
+  mug_inv_hold #(.WIDTH(21), .DEPTH(3), .PHASE(4)) u_reciprocal0 (.clk, .reset_n, .data (pivot_reciprocal), .level (reciprocal0));
+  mug_inv_hold #(.WIDTH(21), .DEPTH(3), .PHASE(0)) u_reciprocal1 (.clk, .reset_n, .data (pivot_reciprocal), .level (reciprocal1));
+  mug_inv_hold #(.WIDTH(21), .DEPTH(2), .PHASE(1)) u_reciprocal2 (.clk, .reset_n, .data (pivot_reciprocal), .level (reciprocal2));
+  mug_inv_hold #(.WIDTH(21), .DEPTH(1), .PHASE(2)) u_reciprocal3 (.clk, .reset_n, .data (pivot_reciprocal), .level (reciprocal3));
 
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_update12 (.clk, .load(phase == 3'd4), .data({dot_result[2][19:0], dot_result[1][19:0]}), .level(update12));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_update13 (.clk, .load(phase == 3'd4), .data({dot_result[4][19:0], dot_result[3][19:0]}), .level(update13));
-  mug_inv_hold #(.WIDTH(20), .DEPTH(2)) u_update22 (.clk, .load(phase == 3'd2), .data(dot_result[1][19:0]), .level(update22));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_update23 (.clk, .load(phase == 3'd2), .data({dot_result[3][19:0], dot_result[2][19:0]}), .level(update23));
-  mug_inv_hold #(.WIDTH(20), .DEPTH(2)) u_update33 (.clk, .load(phase == 3'd3), .data(dot_result[4][19:0]), .level(update33));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_second_update23 (.clk, .load(phase == 3'd0), .data({dot_result[2][19:0], dot_result[1][19:0]}), .level(second_update23));
-  mug_inv_hold #(.WIDTH(20), .DEPTH(2)) u_second_update33 (.clk, .load(phase == 3'd1), .data(dot_result[1][19:0]), .level(second_update33));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(4)) u_update12 (.clk, .reset_n, .data ({dot_result[2][19:0], dot_result[1][19:0]}), .level (update12));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(4)) u_update13 (.clk, .reset_n, .data ({dot_result[4][19:0], dot_result[3][19:0]}), .level (update13));
+  mug_inv_hold #(.WIDTH(20), .DEPTH(2), .PHASE(2)) u_update22 (.clk, .reset_n, .data (dot_result[1][19:0]), .level (update22));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(2)) u_update23 (.clk, .reset_n, .data ({dot_result[3][19:0], dot_result[2][19:0]}), .level (update23));
+  mug_inv_hold #(.WIDTH(20), .DEPTH(2), .PHASE(3)) u_update33 (.clk, .reset_n, .data (dot_result[4][19:0]), .level (update33));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(0)) u_second_update23 (.clk, .reset_n, .data ({dot_result[2][19:0], dot_result[1][19:0]}), .level (second_update23));
+  mug_inv_hold #(.WIDTH(20), .DEPTH(2), .PHASE(1)) u_second_update33 (.clk, .reset_n, .data (dot_result[1][19:0]), .level (second_update33));
 
-  mug_inv_hold #(.WIDTH(40), .DEPTH(2)) u_inverse02 (.clk, .load(phase == 3'd0), .data({dot_result[4][19:0], dot_result[3][19:0]}), .level(inverse02));
-  mug_inv_hold #(.WIDTH(84), .DEPTH(2)) u_partial03 (.clk, .load(phase == 3'd0), .data({dot_total[3], dot_total[2]}), .level(partial03));
-  mug_inv_hold #(.WIDTH(20), .DEPTH(1)) u_inverse13_real (.clk, .load(phase == 3'd1), .data(dot_result[5][19:0]), .level(inverse13_real));
-  mug_inv_hold #(.WIDTH(40), .DEPTH(1)) u_inverse03 (.clk, .load(phase == 3'd2), .data({dot_result[5][19:0], dot_result[4][19:0]}), .level(inverse03));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(2), .PHASE(0)) u_inverse02 (.clk, .reset_n, .data ({dot_result[4][19:0], dot_result[3][19:0]}), .level (inverse02));
+  mug_inv_hold #(.WIDTH(84), .DEPTH(2), .PHASE(0)) u_partial03 (.clk, .reset_n, .data ({dot_total[3], dot_total[2]}), .level (partial03));
+  mug_inv_hold #(.WIDTH(20), .DEPTH(1), .PHASE(1)) u_inverse13_real (.clk, .reset_n, .data (dot_result[5][19:0]), .level (inverse13_real));
+  mug_inv_hold #(.WIDTH(40), .DEPTH(1), .PHASE(2)) u_inverse03 (.clk, .reset_n, .data ({dot_result[5][19:0], dot_result[4][19:0]}), .level (inverse03));
 
-  mug_inv_hold #(.WIDTH(26), .DEPTH(1)) u_square01 (.clk, .load(phase == 3'd3), .data(dot_result[1]), .level(square01));
-  mug_inv_hold #(.WIDTH(26), .DEPTH(2)) u_square12 (.clk, .load(phase == 3'd1), .data(dot_result[4]), .level(square12));
-  mug_inv_hold #(.WIDTH(26), .DEPTH(1)) u_square02 (.clk, .load(phase == 3'd3), .data(dot_result[2]), .level(square02));
-  mug_inv_hold #(.WIDTH(26), .DEPTH(1)) u_square23 (.clk, .load(phase == 3'd3), .data(dot_result[0]), .level(square23));
-  mug_inv_hold #(.WIDTH(26), .DEPTH(1)) u_square13 (.clk, .load(phase == 3'd4), .data(dot_result[5]), .level(square13));
-  mug_inv_hold #(.WIDTH(26), .DEPTH(1)) u_square03 (.clk, .load(phase == 3'd0), .data(dot_result[5]), .level(square03));
+  mug_inv_hold #(.WIDTH(26), .DEPTH(1), .PHASE(3)) u_square01 (.clk, .reset_n, .data (dot_result[1]), .level (square01));
+  mug_inv_hold #(.WIDTH(26), .DEPTH(2), .PHASE(1)) u_square12 (.clk, .reset_n, .data (dot_result[4]), .level (square12));
+  mug_inv_hold #(.WIDTH(26), .DEPTH(1), .PHASE(3)) u_square02 (.clk, .reset_n, .data (dot_result[2]), .level (square02));
+  mug_inv_hold #(.WIDTH(26), .DEPTH(1), .PHASE(3)) u_square23 (.clk, .reset_n, .data (dot_result[0]), .level (square23));
+  mug_inv_hold #(.WIDTH(26), .DEPTH(1), .PHASE(4)) u_square13 (.clk, .reset_n, .data (dot_result[5]), .level (square13));
+  mug_inv_hold #(.WIDTH(26), .DEPTH(1), .PHASE(0)) u_square03 (.clk, .reset_n, .data (dot_result[5]), .level (square03));
 
   // inverse diagonal totals, the pivot terms formed by the term units as 2^16 times a reciprocal
-  logic [31:0] total0;
-  logic [31:0] total1;
-  logic [31:0] total2;
-  logic [31:0] later_term2;
+  logic [31:0] total0 [1];
+  logic [31:0] total1 [1];
+  logic [31:0] total2 [1];
+  logic [31:0] later_term2 [1];
   logic [31:0] partial0 [3];
   logic [31:0] later_partial0 [3];
   logic [31:0] partial1 [2];
 
-  mug_inv_hold #(.WIDTH(32), .DEPTH(3)) u_partial0 (
+  mug_inv_hold #(.WIDTH(32), .DEPTH(3), .PHASE(3)) u_partial0 (
     .clk,
-    .load  (phase == 3'd3),
+    .reset_n,
     .data  (accumulate(first_term, second_term)),
     .level (partial0)
   );
 
-  mug_inv_hold #(.WIDTH(32), .DEPTH(3)) u_later_partial0 (
+  mug_inv_hold #(.WIDTH(32), .DEPTH(3), .PHASE(4)) u_later_partial0 (
     .clk,
-    .load  (phase == 3'd4),
+    .reset_n,
     .data  (accumulate(partial0[2], first_term)),
     .level (later_partial0)
   );
 
-  mug_inv_hold #(.WIDTH(32), .DEPTH(2)) u_partial1 (
+  mug_inv_hold #(.WIDTH(32), .DEPTH(2), .PHASE(2)) u_partial1 (
     .clk,
-    .load  (phase == 3'd2),
+    .reset_n,
     .data  (accumulate(first_term, second_term)),
     .level (partial1)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd0) begin
-      total0 <= accumulate(later_partial0[2], first_term);
-    end
-    if (phase == 3'd4) begin
-      later_term2 <= second_term;
-    end
-    if (phase == 3'd1) begin
-      total1 <= accumulate(partial1[1], second_term);
-      total2 <= accumulate(later_term2, first_term);
-    end
-  end
+  mug_inv_hold #(.WIDTH(32), .DEPTH(1), .PHASE(0)) u_total0 (
+    .clk,
+    .reset_n,
+    .data  (accumulate(later_partial0[2], first_term)),
+    .level (total0)
+  );
 
-  // pivot reciprocals at t = 3, 14, 25, 36 and user 2 at t = 47
+  mug_inv_hold #(.WIDTH(32), .DEPTH(1), .PHASE(4)) u_later_term2 (
+    .clk,
+    .reset_n,
+    .data  (second_term),
+    .level (later_term2)
+  );
+
+  mug_inv_hold #(.WIDTH(32), .DEPTH(1), .PHASE(1)) u_total1 (
+    .clk,
+    .reset_n,
+    .data  (accumulate(partial1[1], second_term)),
+    .level (total1)
+  );
+
+  mug_inv_hold #(.WIDTH(32), .DEPTH(1), .PHASE(1)) u_total2 (
+    .clk,
+    .reset_n,
+    .data  (accumulate(later_term2[0], first_term)),
+    .level (total2)
+  );
+
+  // Operands of the dot, factor and term units are selected a cycle ahead and registered, so
+  // choice[p] is the value needed at phase p as seen one cycle earlier. A hold loaded in that
+  // earlier cycle is read from its input side, and a unit result from its next-state value.
+
+  // pivot reciprocals at t = 3, 14, 25, 36 and user 2 at t = 47, selected in the same cycle
+  logic [32:0] pivot_choice [5];
   logic [32:0] pivot_value;
 
   always_comb begin
-    case (pivot_phase)
-      3'd3: pivot_value = 33'($signed(entry00));
-      3'd2: pivot_value = {1'b0, total2};
-      default: pivot_value = 33'($signed(dot_result[0][19:0]));
-    endcase
+    pivot_choice[0] = 33'($signed(dot_result[0][19:0]));
+    pivot_choice[1] = 33'($signed(dot_result[0][19:0]));
+    pivot_choice[2] = {1'b0, total2[0]};
+    pivot_choice[3] = 33'($signed(entry00));
+    pivot_choice[4] = 33'($signed(dot_result[0][19:0]));
   end
+
+  mug_inv_operand #(.WIDTH(33), .LEAD(0), .REGISTERED(1'b0)) u_pivot_select (
+    .clk,
+    .reset_n,
+    .choice (pivot_choice),
+    .value  (pivot_value)
+  );
 
   mug_inv_recip u_pivot_recip (
     .clk,
-    .value    (pivot_value),
-    .mantissa (pivot_mantissa),
-    .length   (pivot_length),
-    .snr      (pivot_snr)
+    .value         (pivot_value),
+    .mantissa      (pivot_mantissa),
+    .length        (pivot_length),
+    .mantissa_next (pivot_mantissa_next),
+    .length_next   (pivot_length_next),
+    .snr           (pivot_snr)
   );
 
   // user reciprocals: user 3 at t = 45, user 0 at t = 46, user 1 at t = 47
+  logic [32:0] user_choice [5];
   logic [32:0] user_value;
 
   always_comb begin
-    case (user_phase)
-      3'd0: user_value = {1'b0, second_term};
-      3'd1: user_value = {1'b0, total0};
-      default: user_value = {1'b0, total1};
-    endcase
+    user_choice[0] = {1'b0, second_term};
+    user_choice[1] = {1'b0, total0[0]};
+    user_choice[2] = {1'b0, total1[0]};
+    user_choice[3] = {1'b0, total1[0]};
+    user_choice[4] = {1'b0, total1[0]};
   end
+
+  mug_inv_operand #(.WIDTH(33), .LEAD(0), .REGISTERED(1'b0)) u_user_select (
+    .clk,
+    .reset_n,
+    .choice (user_choice),
+    .value  (user_value)
+  );
 
   mug_inv_recip u_user_recip (
     .clk,
-    .value    (user_value),
-    .mantissa (user_mantissa),
-    .length   (user_length),
-    .snr      (user_snr)
+    .value         (user_value),
+    .mantissa      (user_mantissa),
+    .length        (user_length),
+    .mantissa_next (),
+    .length_next   (),
+    .snr           (user_snr)
   );
 
-  // factors of the pivot rows
-  logic [39:0] factor_entry;
-  logic [20:0] factor_reciprocal;
-  logic [19:0] cross_entry;
-  logic [20:0] cross_reciprocal;
+  // factors of the pivot rows, each unit with its own operand registers
+  logic [39:0] factor_entry [5];
+  logic [20:0] factor_reciprocal [5];
+  logic [40:0] real_choice [5];
+  logic [40:0] imag_choice [5];
+  logic [40:0] cross_choice [5];
+  logic [40:0] real_operand;
+  logic [40:0] imag_operand;
+  logic [40:0] cross_operand;
 
   always_comb begin
-    case (factor_phase)
-      3'd4: begin
-        factor_entry = entry01;
-        factor_reciprocal = pivot_reciprocal;
-      end
-      3'd2: begin
-        factor_entry = entry02;
-        factor_reciprocal = reciprocal0[0];
-      end
-      3'd3: begin
-        factor_entry = entry03;
-        factor_reciprocal = reciprocal0[0];
-      end
-      3'd0: begin
-        factor_entry = update12[1];
-        factor_reciprocal = pivot_reciprocal;
-      end
-      default: begin
-        factor_entry = second_update23[1];
-        factor_reciprocal = pivot_reciprocal;
-      end
-    endcase
+    factor_entry[4] = widen_complex(word1[0][31:0]);
+    factor_reciprocal[4] = pivot_reciprocal_next;
+    factor_entry[2] = entry02;
+    factor_reciprocal[2] = reciprocal0[0];
+    factor_entry[3] = entry03;
+    factor_reciprocal[3] = reciprocal0[0];
+    factor_entry[0] = update12[0];
+    factor_reciprocal[0] = pivot_reciprocal_next;
+    factor_entry[1] = second_update23[0];
+    factor_reciprocal[1] = pivot_reciprocal_next;
 
-    if (cross_phase == 3'd0) begin
-      cross_entry = real_part(update13[1]);
-      cross_reciprocal = pivot_reciprocal;
-    end else begin
-      cross_entry = imag_part(update13[1]);
-      cross_reciprocal = reciprocal1[0];
+    for (int slot = 0; slot < 5; slot++) begin
+      real_choice[slot] = {factor_reciprocal[slot], real_part(factor_entry[slot])};
+      imag_choice[slot] = {factor_reciprocal[slot], imag_part(factor_entry[slot])};
     end
+
+    cross_choice[0] = {pivot_reciprocal_next, real_part(update13[0])};
+    cross_choice[1] = {pivot_reciprocal, imag_part(update13[1])};
+    cross_choice[2] = '0;
+    cross_choice[3] = '0;
+    cross_choice[4] = '0;
   end
+
+  mug_inv_operand #(.WIDTH(41)) u_real_operand (
+    .clk,
+    .reset_n,
+    .choice (real_choice),
+    .value  (real_operand)
+  );
+
+  mug_inv_operand #(.WIDTH(41)) u_imag_operand (
+    .clk,
+    .reset_n,
+    .choice (imag_choice),
+    .value  (imag_operand)
+  );
+
+  mug_inv_operand #(.WIDTH(41)) u_cross_operand (
+    .clk,
+    .reset_n,
+    .choice (cross_choice),
+    .value  (cross_operand)
+  );
 
   mug_inv_factor u_factor_real (
     .clk,
-    .entry    (real_part(factor_entry)),
-    .mantissa (factor_reciprocal[15:0]),
-    .length   (factor_reciprocal[20:16]),
-    .factor   (factor[19:0])
+    .entry       (real_operand[19:0]),
+    .mantissa    (real_operand[35:20]),
+    .length      (real_operand[40:36]),
+    .factor      (factor[19:0]),
+    .factor_next (factor_next[19:0])
   );
 
   mug_inv_factor u_factor_imag (
     .clk,
-    .entry    (imag_part(factor_entry)),
-    .mantissa (factor_reciprocal[15:0]),
-    .length   (factor_reciprocal[20:16]),
-    .factor   (factor[39:20])
+    .entry       (imag_operand[19:0]),
+    .mantissa    (imag_operand[35:20]),
+    .length      (imag_operand[40:36]),
+    .factor      (factor[39:20]),
+    .factor_next (factor_next[39:20])
   );
 
   mug_inv_factor u_factor_cross (
     .clk,
-    .entry    (cross_entry),
-    .mantissa (cross_reciprocal[15:0]),
-    .length   (cross_reciprocal[20:16]),
-    .factor   (cross_factor)
+    .entry       (cross_operand[19:0]),
+    .mantissa    (cross_operand[35:20]),
+    .length      (cross_operand[40:36]),
+    .factor      (cross_factor),
+    .factor_next (cross_factor_next)
   );
 
   // Schur updates, inverse factors and squared magnitudes
-  logic [39:0]    factor13;
+  logic [39:0]    factor13_next;
+  dot_operation_t dot_choice [6][5];
   dot_operation_t dot_operation [6];
 
-  assign factor13 = {cross_factor, factor13_real[0]};
+  assign factor13_next = {cross_factor_next, cross_factor};
 
   always_comb begin
-    case (dot_phase[0])
-      3'd0: dot_operation[0] = combine_imag(factor13_imag[2], factor12[2], factor23[0]);
-      3'd1: dot_operation[0] = magnitude(inverse23[0]);
-      3'd2: dot_operation[0] = schur_real(entry11, factor, entry01);
-      3'd3: dot_operation[0] = schur_real(update22[1], factor, update12[1]);
-      default: dot_operation[0] = schur_real(second_update33[1], factor, second_update23[1]);
-    endcase
+    dot_choice[0][0] = combine_imag(factor13_imag[1], factor12[2], factor);
+    dot_choice[0][1] = magnitude(inverse23[0]);
+    dot_choice[0][2] = schur_real(entry11, factor_next, entry01);
+    dot_choice[0][3] = schur_real(update22[0], factor_next, update12[1]);
+    dot_choice[0][4] = schur_real(second_update33[1], factor_next, second_update23[1]);
 
-    case (dot_phase[1])
-      3'd0: dot_operation[1] = schur_real(entry22, factor, entry02_late);
-      3'd1: dot_operation[1] = magnitude(inverse01[0]);
-      3'd2: dot_operation[1] = schur_real(real_part(entry12), factor, entry02);
-      3'd3: dot_operation[1] = schur_real(real_part(update23[1]), factor, update13[1]);
-      default: dot_operation[1] = schur_real(update33[1], factor13, update13[1]);
-    endcase
+    dot_choice[1][0] = schur_real(entry22, factor_next, entry02_late);
+    dot_choice[1][1] = magnitude(inverse01[0]);
+    dot_choice[1][2] = schur_real(real_part(entry12), factor_next, entry02);
+    dot_choice[1][3] = schur_real(real_part(update23[0]), factor_next, update13[1]);
+    dot_choice[1][4] = schur_real(update33[0], factor13_next, update13[1]);
 
-    case (dot_phase[2])
-      3'd0: dot_operation[2] = schur_real(real_part(entry23), factor, entry03_late);
-      3'd1: dot_operation[2] = magnitude(inverse02[0]);
-      3'd2: dot_operation[2] = schur_imag(imag_part(entry12), factor, entry02);
-      3'd3: dot_operation[2] = schur_imag(imag_part(update23[1]), factor, update13[1]);
-      default: dot_operation[2] = combine_real(real_part(factor03[1]), factor01[2], factor13);
-    endcase
+    dot_choice[2][0] = schur_real(real_part(entry23), factor_next, widen_complex(word2[1][31:0]));
+    dot_choice[2][1] = magnitude({dot_result[4][19:0], dot_result[3][19:0]});
+    dot_choice[2][2] = schur_imag(imag_part(entry12), factor_next, entry02);
+    dot_choice[2][3] = schur_imag(imag_part(update23[0]), factor_next, update13[1]);
+    dot_choice[2][4] = combine_real(real_part(factor03[1]), factor01[2], factor13_next);
 
-    case (dot_phase[3])
-      3'd0: dot_operation[3] = schur_imag(imag_part(entry23), factor, entry03_late);
-      3'd2: dot_operation[3] = schur_real(real_part(entry13), factor, entry03);
-      3'd3: dot_operation[3] = combine_real(real_part(factor02[1]), factor01[2], factor);
-      default: dot_operation[3] = combine_imag(imag_part(factor03[1]), factor01[2], factor13);
-    endcase
+    dot_choice[3][0] = schur_imag(imag_part(entry23), factor_next, widen_complex(word2[1][31:0]));
+    dot_choice[3][1] = '0;
+    dot_choice[3][2] = schur_real(real_part(entry13), factor_next, entry03);
+    dot_choice[3][3] = combine_real(real_part(factor02[1]), factor01[1], factor_next);
+    dot_choice[3][4] = combine_imag(imag_part(factor03[1]), factor01[2], factor13_next);
 
-    case (dot_phase[4])
-      3'd0: dot_operation[4] = finish_real(partial03[1][41:0], inverse02[1], factor23[0]);
-      3'd1: dot_operation[4] = schur_real(entry33, factor, entry03_late);
-      3'd2: dot_operation[4] = schur_imag(imag_part(entry13), factor, entry03);
-      3'd3: dot_operation[4] = combine_imag(imag_part(factor02[1]), factor01[2], factor);
-      default: dot_operation[4] = magnitude(inverse12[0]);
-    endcase
+    dot_choice[4][0] = finish_real(partial03[1][41:0], inverse02[1], factor);
+    dot_choice[4][1] = schur_real(entry33, factor_next, entry03_late);
+    dot_choice[4][2] = schur_imag(imag_part(entry13), factor_next, entry03);
+    dot_choice[4][3] = combine_imag(imag_part(factor02[1]), factor01[1], factor_next);
+    dot_choice[4][4] = magnitude(negate_complex(factor));
 
-    case (dot_phase[5])
-      3'd0: dot_operation[5] = finish_imag(partial03[1][83:42], inverse02[1], factor23[0]);
-      3'd2: dot_operation[5] = magnitude({dot_result[0][19:0], inverse13_real[0]});
-      3'd3: dot_operation[5] = magnitude(inverse03[0]);
-      default: dot_operation[5] = combine_real(factor13_real[2], factor12[2], factor);
-    endcase
+    // the imaginary part of x13 comes straight from dot 0 in the issue cycle, see below
+    dot_choice[5][0] = finish_imag(partial03[1][83:42], inverse02[1], factor);
+    dot_choice[5][1] = '0;
+    dot_choice[5][2] = magnitude({20'b0, dot_result[5][19:0]});
+    dot_choice[5][3] = magnitude({dot_result[5][19:0], dot_result[4][19:0]});
+    dot_choice[5][4] = combine_real(factor13_real[1], factor12[1], factor_next);
   end
 
   for (genvar unit = 0; unit < 6; unit++) begin : g_dot
+    dot_operation_t operand;
+
+    mug_inv_operand #(.WIDTH($bits(dot_operation_t))) u_operand (
+      .clk,
+      .reset_n,
+      .choice (dot_choice[unit]),
+      .value  (operand)
+    );
+
+    if (unit == 5) begin : g_bypass
+      // The squared magnitude of x13 at t = 37 needs dot 0's result of the same cycle, so its
+      // imaginary part bypasses the operand register.
+      logic [39:0] bypass_choice [5];
+      logic [39:0] bypass_value;
+
+      always_comb begin
+        for (int slot = 0; slot < 5; slot++) begin
+          bypass_choice[slot] = {operand.second_right, operand.second_left};
+        end
+        bypass_choice[2] = {dot_result[0][19:0], dot_result[0][19:0]};
+      end
+
+      mug_inv_operand #(.WIDTH(40), .LEAD(0), .REGISTERED(1'b0)) u_bypass (
+        .clk,
+        .reset_n,
+        .choice (bypass_choice),
+        .value  (bypass_value)
+      );
+
+      always_comb begin
+        dot_operation[unit] = operand;
+        dot_operation[unit].second_left = bypass_value[19:0];
+        dot_operation[unit].second_right = bypass_value[39:20];
+      end
+    end else begin : g_direct
+      assign dot_operation[unit] = operand;
+    end
+
     mug_inv_dot u_dot (
       .clk,
       .first_left    (dot_operation[unit].first_left),
@@ -632,91 +691,63 @@ module mug_inv (
   // scaled squares of the inverse factors and the pivot terms
   localparam logic [25:0] UNIT_SQUARE = 26'h10000;
 
-  logic [25:0] first_square;
-  logic [20:0] first_reciprocal;
-  logic [25:0] second_square;
-  logic [20:0] second_reciprocal;
+  logic [46:0] first_choice [5];
+  logic [46:0] second_choice [5];
+  logic [46:0] first_operand;
+  logic [46:0] second_operand;
 
   always_comb begin
-    case (term_phase[0])
-      3'd0: begin
-        first_square = square01[0];
-        first_reciprocal = pivot_reciprocal;
-      end
-      3'd1: begin
-        first_square = square02[0];
-        first_reciprocal = pivot_reciprocal;
-      end
-      3'd2: begin
-        first_square = square03[0];
-        first_reciprocal = pivot_reciprocal;
-      end
-      3'd3: begin
-        first_square = square23[0];
-        first_reciprocal = reciprocal3[0];
-      end
-      default: begin
-        first_square = square12[1];
-        first_reciprocal = reciprocal2[0];
-      end
-    endcase
+    first_choice[0] = {pivot_reciprocal_next, square01[0]};
+    first_choice[1] = {pivot_reciprocal_next, square02[0]};
+    first_choice[2] = {pivot_reciprocal_next, square03[0]};
+    first_choice[3] = {pivot_reciprocal, square23[0]};
+    first_choice[4] = {reciprocal2[0], square12[1]};
 
-    case (term_phase[1])
-      3'd0: begin
-        second_square = UNIT_SQUARE;
-        second_reciprocal = reciprocal0[2];
-      end
-      3'd1: begin
-        second_square = UNIT_SQUARE;
-        second_reciprocal = reciprocal2[1];
-      end
-      3'd2: begin
-        second_square = UNIT_SQUARE;
-        second_reciprocal = pivot_reciprocal;
-      end
-      3'd3: begin
-        second_square = square13[0];
-        second_reciprocal = reciprocal3[0];
-      end
-      default: begin
-        second_square = UNIT_SQUARE;
-        second_reciprocal = reciprocal1[2];
-      end
-    endcase
+    second_choice[0] = {reciprocal0[1], UNIT_SQUARE};
+    second_choice[1] = {reciprocal2[1], UNIT_SQUARE};
+    second_choice[2] = {pivot_reciprocal_next, UNIT_SQUARE};
+    second_choice[3] = {pivot_reciprocal, square13[0]};
+    second_choice[4] = {reciprocal1[2], UNIT_SQUARE};
   end
+
+  mug_inv_operand #(.WIDTH(47)) u_first_operand (
+    .clk,
+    .reset_n,
+    .choice (first_choice),
+    .value  (first_operand)
+  );
+
+  mug_inv_operand #(.WIDTH(47)) u_second_operand (
+    .clk,
+    .reset_n,
+    .choice (second_choice),
+    .value  (second_operand)
+  );
 
   mug_inv_term u_first_term (
     .clk,
-    .square   (first_square),
-    .mantissa (first_reciprocal[15:0]),
-    .length   (first_reciprocal[20:16]),
+    .square   (first_operand[25:0]),
+    .mantissa (first_operand[41:26]),
+    .length   (first_operand[46:42]),
     .term     (first_term)
   );
 
   mug_inv_term u_second_term (
     .clk,
-    .square   (second_square),
-    .mantissa (second_reciprocal[15:0]),
-    .length   (second_reciprocal[20:16]),
+    .square   (second_operand[25:0]),
+    .mantissa (second_operand[41:26]),
+    .length   (second_operand[46:42]),
     .term     (second_term)
   );
 
   // per-user SNRs, all four valid at t = 54
-  logic [15:0] snr_user [4];
+  logic [15:0] snr_user [4][1];
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd1) begin
-      snr_user[3] <= user_snr;
-    end
-    if (phase == 3'd2) begin
-      snr_user[0] <= user_snr;
-    end
-    if (phase == 3'd3) begin
-      snr_user[1] <= user_snr;
-      snr_user[2] <= pivot_snr;
-    end
-  end
+  mug_inv_hold #(.WIDTH(16), .DEPTH(1), .PHASE(1)) u_snr_user3 (.clk, .reset_n, .data (user_snr), .level (snr_user[3]));
+  mug_inv_hold #(.WIDTH(16), .DEPTH(1), .PHASE(2)) u_snr_user0 (.clk, .reset_n, .data (user_snr), .level (snr_user[0]));
+  mug_inv_hold #(.WIDTH(16), .DEPTH(1), .PHASE(3)) u_snr_user1 (.clk, .reset_n, .data (user_snr), .level (snr_user[1]));
+  mug_inv_hold #(.WIDTH(16), .DEPTH(1), .PHASE(3)) u_snr_user2 (.clk, .reset_n, .data (pivot_snr), .level (snr_user[2]));
 
-  assign snr_data = {snr_user[3], snr_user[2], snr_user[1], snr_user[0]};
+  assign snr_data = {snr_user[3][0], snr_user[2][0], snr_user[1][0], snr_user[0][0]};
 
 endmodule

@@ -3,7 +3,8 @@ module mug_inv_factor (
   input  logic [19:0] entry,
   input  logic [15:0] mantissa,
   input  logic [4:0]  length,
-  output logic [19:0] factor
+  output logic [19:0] factor,
+  output logic [19:0] factor_next
 );
 
   // the product is negative exactly when the entry is, so the tie direction is known before the multiply
@@ -84,12 +85,10 @@ module mug_inv_factor (
     overflow = |((product[37:22] ^ {16{product[37]}}) & limit_mask);
   end
 
+  assign factor_next = overflow ? {negative, {19{~negative}}} : scaled;
+
   always_ff @(posedge clk) begin
-    if (overflow) begin
-      factor <= {negative, {19{~negative}}};
-    end else begin
-      factor <= scaled;
-    end
+    factor <= factor_next;
   end
 
 endmodule

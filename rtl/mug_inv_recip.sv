@@ -3,6 +3,8 @@ module mug_inv_recip (
   input  logic [32:0] value,
   output logic [15:0] mantissa,
   output logic [5:0]  length,
+  output logic [15:0] mantissa_next,
+  output logic [5:0]  length_next,
   output logic [15:0] snr
 );
 
@@ -181,10 +183,12 @@ module mug_inv_recip (
   end
 
   assign result = result_sum_stage + result_carry_stage;
+  assign mantissa_next = result[30:15];
+  assign length_next = length_result;
 
   always_ff @(posedge clk) begin
-    mantissa <= result[30:15];
-    length <= length_result;
+    mantissa <= mantissa_next;
+    length <= length_next;
     scale_left <= left_stage;
     scale_right <= right_stage;
   end
