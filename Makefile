@@ -1,0 +1,119 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN ?= design.json
+BUILD ?= build/flow
+THREADS ?= 8
+
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR := $(abspath $(BUILD))
+export MUG_ROOT := $(CURDIR)
+export THREADS
+
+RTL := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)),$(wildcard rtl/*.sv))
+SDC := constraints/func.sdc constraints/shift.sdc
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# Yosys maps every flop to DFFHQx4 unless barred, and that cell has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_DIR)/orfs \
+	VERILOG_FILES="$(abspath $(RTL))" NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
+ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
+
+.PHONY: all synth floorplan place placed timing flow-ci flow-check picture clean FORCE
+all: timing flow-check
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/pdn.odb
+place: $(BUILD)/reports/gate.done
+placed: $(BUILD)/detail.odb
+timing: $(BUILD)/reports/timing.done
+
+# content stamps
+# A stage reruns only when the checksum of its inputs changes. The stamp file is rewritten only then, so make sees no newer prerequisite otherwise.
+define stamp
+$(BUILD)/stamps/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# synthesis
+# Synthesis takes only the clock period from the constraints, so only that is stamped.
+$(BUILD)/stamps/period: constraints/func.sdc
+	@mkdir -p $(@D)
+	@sed -nE 's/.*-period ([0-9.]+).*/\1/p' $< | head -n 1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call stamp,synth,$(sort $(RTL)) flow/config.mk $(BUILD)/stamps/period $(wildcard $(DESIGN))))
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.md5
+	rm -rf $(BUILD_DIR)/orfs
+	@mkdir -p $(BUILD)/logs
+	time $(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tail -n 40 > $(BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
+
+# openroad run: the whole output goes to a log, and the stage's own summary lines or the error to the terminal
+define openroad
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(1) $(2)"
+	@start=$$(date +%s); $(1) $(OPENROAD) $(2) > $(BUILD)/logs/$(3).log 2>&1 || { tail -n 8 $(BUILD)/logs/$(3).log; exit 1; }; \
+	echo "$(3): $$(( $$(date +%s) - start )) s" >> $(BUILD)/logs/$(3).log
+	@grep -E "^[a-z][a-z_ ]*: " $(BUILD)/logs/$(3).log || true
+endef
+
+# own stages
+define stage
+$(eval $(call stamp,$(1),flow/$(1).tcl flow/load.tcl $(2)))
+$(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).md5
+	$$(call openroad,,flow/$(1).tcl,$(1))
+endef
+
+$(eval $(call stage,floorplan,$(BUILD)/1_synth.v flow/checks.tcl))
+$(eval $(call stage,scan_replace,$(BUILD)/floorplan.odb))
+$(eval $(call stage,pdn,$(BUILD)/scan_replace.odb flow/checks.tcl))
+$(eval $(call stage,global_place,$(BUILD)/pdn.odb $(SDC)))
+$(eval $(call stage,stitch,$(BUILD)/global_place.odb))
+$(eval $(call stage,repair,$(BUILD)/stitch.odb $(SDC)))
+$(eval $(call stage,detail,$(BUILD)/repair.odb flow/checks.tcl))
+
+# checks through global placement, in each mode
+$(eval $(call stamp,gate,flow/gate.tcl flow/checks.tcl flow/load.tcl $(BUILD)/stitch.odb $(SDC)))
+$(BUILD)/reports/gate.done: $(BUILD)/stamps/gate.md5
+	$(call openroad,MODE=func,flow/gate.tcl,gate_func)
+	$(call openroad,MODE=shift,flow/gate.tcl,gate_shift)
+	touch $@
+
+# timing in each mode
+$(eval $(call stamp,timing,flow/timing.tcl flow/load.tcl $(BUILD)/detail.odb $(SDC)))
+$(BUILD)/reports/timing.done: $(BUILD)/stamps/timing.md5
+	$(call openroad,MODE=func,flow/timing.tcl,timing_func)
+	$(call openroad,MODE=shift,flow/timing.tcl,timing_shift)
+	touch $@
+
+# own checks
+# flow-ci holds the placed database to the floorplan, scan and threshold-voltage targets. flow-check adds the register fanout after repair.
+SCRIPT = $(OPENROAD) scripts/$(1).tcl > $(BUILD)/logs/$(1)$(2).log 2>&1; status=$$?; grep -E "^[a-z][a-z ]*: |FAIL" $(BUILD)/logs/$(1)$(2).log; exit $$status
+
+flow-ci: $(BUILD)/reports/gate.done
+	@ODB=$(BUILD)/stitch.odb $(call SCRIPT,check_floorplan)
+	@ODB=$(BUILD)/scan_replace.odb $(call SCRIPT,utilization)
+	@ODB=$(BUILD)/stitch.odb $(call SCRIPT,vt_share,_placed)
+
+flow-check: flow-ci $(BUILD)/detail.odb
+	@ODB=$(BUILD)/detail.odb $(call SCRIPT,vt_share)
+	@ODB=$(BUILD)/detail.odb $(call SCRIPT,fanout)
+
+picture: $(BUILD)/detail.odb
+	@mkdir -p doc $(BUILD)/reports
+	ODB=$< PNG=$(BUILD_DIR)/reports/layout_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	convert $(BUILD)/reports/layout_full.png -resize 640x -colors 16 doc/layout.png
+
+clean:
+	rm -rf $(BUILD)
