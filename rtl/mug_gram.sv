@@ -61,6 +61,7 @@ module mug_gram #(
   logic [1:0]  fetch_size;
   logic        fetch_buffer;
   logic [5:0]  fetch_tone;
+  logic        fetch_bank;
   logic [1:0]  fetch_user;
   logic [2:0]  fetch_station;
   logic [1:0]  tones_ahead;
@@ -78,7 +79,7 @@ module mug_gram #(
   assign open_allowed = (tones_ahead == 2'd0) || (tones_ahead == 2'd1 && (!compute_active || compute_cycle >= 5'(TONE_CYCLES - 3)));
   assign fetch_station = fetch_stations[3 * fetch_user +: 3];
   assign vector_rd_req = fetching && (fetch_user != 2'd0 || open_allowed);
-  assign vector_rd_bank = fetch_tone[0];
+  assign vector_rd_bank = fetch_bank;
   assign vector_rd_addr = {fetch_station, fetch_tone[5:1]};
   assign read_granted = vector_rd_req & vector_rd_grant;
   assign tone_opened = read_granted && fetch_user == 2'd0;
@@ -143,6 +144,20 @@ module mug_gram #(
       end else begin
         fetch_user <= fetch_user + 2'd1;
       end
+    end
+  end
+
+  // The read bank is a copy of the lowest tone bit, kept apart in
+  // synthesis, because the vector port spends most of its fanout.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_bank <= 1'b0;
+    end else if (start_valid && start_ready && (!fetching || last_read)) begin
+      fetch_bank <= 1'b0;
+    end else if (last_read && pending) begin
+      fetch_bank <= 1'b0;
+    end else if (read_granted && fetch_user == fetch_size) begin
+      fetch_bank <= !fetch_bank;
     end
   end
 
@@ -243,6 +258,17 @@ module mug_gram #(
     end
   end
 
+  logic [4:0] cycle_next;
+
+  always_comb begin
+    cycle_next = compute_cycle;
+    if (tone_copied) begin
+      cycle_next = 5'd0;
+    end else if (compute_active && compute_cycle != 5'(TONE_CYCLES - 1)) begin
+      cycle_next = compute_cycle + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       compute_active <= 1'b0;
@@ -278,6 +304,41 @@ module mug_gram #(
       entry[group] = 4'(step * ENTRY_GROUPS + group);
       first[group] = first_user(entry[group]);
       second[group] = second_user(entry[group]);
+    end
+  end
+
+  // The operand and weight selects of the next cycle are decoded one-hot
+  // and registered, each copy steering at most sixteen bits, so that the
+  // operand select is a single AND-OR level after a register.
+  localparam int CHOICES = 4 * PHASES;
+
+  logic [CHOICES-1:0] first_choice_next [ENTRY_GROUPS];
+  logic [CHOICES-1:0] second_choice_next [ENTRY_GROUPS];
+  logic [3:0]         first_user_next [ENTRY_GROUPS];
+  logic [3:0]         second_user_next [ENTRY_GROUPS];
+
+  always_comb begin
+    logic       phase_next;
+    logic [3:0] step_next;
+    logic [3:0] entry_next;
+
+    if (PHASES == 2) begin
+      phase_next = cycle_next[0];
+      step_next = cycle_next[4:1];
+    end else begin
+      phase_next = 1'b0;
+      step_next = cycle_next[3:0];
+    end
+    for (int group = 0; group < ENTRY_GROUPS; group++) begin
+      entry_next = 4'(step_next * ENTRY_GROUPS + group);
+      for (int user = 0; user < 4; user++) begin
+        first_user_next[group][user] = first_user(entry_next) == 2'(user);
+        second_user_next[group][user] = second_user(entry_next) == 2'(user);
+        for (int part = 0; part < PHASES; part++) begin
+          first_choice_next[group][PHASES * user + part] = first_user_next[group][user] && (PHASES == 1 || phase_next == 1'(part));
+          second_choice_next[group][PHASES * user + part] = second_user_next[group][user] && (PHASES == 1 || phase_next == 1'(part));
+        end
+      end
     end
   end
 
@@ -328,13 +389,36 @@ module mug_gram #(
     logic [GROUP_LANES-1:0][24:0] lane_im;
 
     for (genvar lane = 0; lane < GROUP_LANES; lane++) begin : g_lane
-      logic [1:0]  element;
       logic [23:0] first_element;
       logic [23:0] second_element;
 
-      assign element = (PHASES == 2) ? {phase, 1'(lane)} : 2'(lane);
-      assign first_element = current_vector[first[group]][24 * element +: 24];
-      assign second_element = current_vector[second[group]][24 * element +: 24];
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic [CHOICES-1:0] first_choice;
+        logic [CHOICES-1:0] second_choice;
+
+        (* keep *) always_ff @(posedge clk) begin
+          first_choice <= first_choice_next[group];
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
+          second_choice <= second_choice_next[group];
+        end
+
+        always_comb begin
+          first_element[12 * half +: 12] = 12'd0;
+          second_element[12 * half +: 12] = 12'd0;
+          for (int user = 0; user < 4; user++) begin
+            for (int part = 0; part < PHASES; part++) begin
+              if (first_choice[PHASES * user + part]) begin
+                first_element[12 * half +: 12] = first_element[12 * half +: 12] | current_vector[user][24 * (GROUP_LANES * part + lane) + 12 * half +: 12];
+              end
+              if (second_choice[PHASES * user + part]) begin
+                second_element[12 * half +: 12] = second_element[12 * half +: 12] | current_vector[user][24 * (GROUP_LANES * part + lane) + 12 * half +: 12];
+              end
+            end
+          end
+        end
+      end
 
       mug_gram_lane u_lane (
         .clk        (clk),
@@ -347,15 +431,41 @@ module mug_gram #(
       );
     end
 
+    logic [3:0]  weight_first_choice;
+    logic [3:0]  weight_second_choice;
+    logic [15:0] weight_first;
+    logic [15:0] weight_second;
+
+    (* keep *) always_ff @(posedge clk) begin
+      weight_first_choice <= first_user_next[group];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      weight_second_choice <= second_user_next[group];
+    end
+
+    always_comb begin
+      weight_first = 16'd0;
+      weight_second = 16'd0;
+      for (int user = 0; user < 4; user++) begin
+        if (weight_first_choice[user]) begin
+          weight_first = weight_first | current_weight[user];
+        end
+        if (weight_second_choice[user]) begin
+          weight_second = weight_second | current_weight[user];
+        end
+      end
+    end
+
     mug_gram_scale #(
       .LANES(GROUP_LANES)
     ) u_scale (
       .clk           (clk),
-      .weight_first  (current_weight[first[group]]),
-      .weight_second (current_weight[second[group]]),
+      .weight_first  (weight_first),
+      .weight_second (weight_second),
       .lane_re       (lane_re),
       .lane_im       (lane_im),
-      .accumulate    (stage_phase[5]),
+      .accumulate_early (stage_phase[4]),
       .gram_re       (gram_re[group]),
       .gram_im       (gram_im[group])
     );

@@ -36,50 +36,52 @@ module mug_gram_lane (
 
   for (genvar term = 0; term < 3; term++) begin : g_term
     logic [1:0][1:0][12:0] partial;
-    logic [1:0][5:0]       multiplicand_held;
-    logic [1:0][6:0]       multiplier_held;
+    logic [1:0][5:0]       multiplicand_copy;
+    logic [1:0][6:0]       multiplier_copy;
 
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
         localparam int LOW = 7 * column;
         localparam int WIDTH = 7 - column;
 
-        logic [5:0]       held_a;
-        logic [WIDTH-1:0] held_b;
+        logic [5:0]       block_multiplicand;
+        logic [WIDTH-1:0] block_multiplier;
 
         mug_multiplier #(
           .A_WIDTH (6),
-          .B_WIDTH (WIDTH),
-          .HOLD_A  (column == 0),
-          .HOLD_B  (row == 0)
+          .B_WIDTH (WIDTH)
         ) u_block (
           .clk     (clk),
           .a       (multiplicand[term][6 * row +: 6]),
           .b       (multiplier[term][LOW +: WIDTH]),
           .partial (partial[row][column][6 + WIDTH - 1:0]),
-          .a_held  (held_a),
-          .b_held  (held_b)
+          .a_copy  (block_multiplicand),
+          .b_copy  (block_multiplier)
         );
 
         if (column == 1) begin : g_narrow
           assign partial[row][column][12] = 1'b0;
         end
-        if (column == 0) begin : g_multiplicand_held
-          assign multiplicand_held[row] = held_a;
+        if (column == 0) begin : g_multiplicand_copy
+          assign multiplicand_copy[row] = block_multiplicand;
         end
-        if (row == 0) begin : g_multiplier_held
-          assign multiplier_held[column] = 7'(held_b);
+        if (row == 0) begin : g_multiplier_copy
+          assign multiplier_copy[column] = 7'(block_multiplier);
         end
       end
     end
 
-    logic [12:0] multiplier_whole;
-
-    assign multiplier_whole = {multiplier_held[1][5:0], multiplier_held[0]};
+    // The offset correction is formed beside the blocks, so that the sum
+    // after them adds four terms and not seven.
+    logic signed [14:0] correction;
 
     always_ff @(posedge clk) begin
-      full_product[term] <= 25'(27'(partial[0][0]) + (27'(partial[0][1]) << 7) + (27'(partial[1][0]) << 6) + (27'(partial[1][1]) << 13)
-                          - (27'(multiplicand_held) << 12) - (27'(multiplier_whole) << 11) + 27'sd8388608);
+      correction <= 15'sd4096 - (15'(multiplicand_copy) << 1) - 15'({multiplier_copy[1][5:0], multiplier_copy[0]});
+    end
+
+    always_ff @(posedge clk) begin
+      full_product[term] <= 25'({partial[1][1][11:0], partial[0][0]}) + (25'(partial[0][1]) << 7) + (25'(partial[1][0]) << 6)
+                          + {correction[13:0], 11'd0};
     end
   end
 

@@ -6,7 +6,7 @@ module mug_gram_scale #(
   input  logic [15:0]            weight_second,
   input  logic [LANES-1:0][24:0] lane_re,
   input  logic [LANES-1:0][24:0] lane_im,
-  input  logic                   accumulate,
+  input  logic                   accumulate_early,
   output logic signed [15:0]     gram_re,
   output logic signed [15:0]     gram_im
 );
@@ -16,13 +16,13 @@ module mug_gram_scale #(
   logic [32:0]           weight_sum;
   logic [32:0]           weight_rounded;
   logic [15:0]           weight_product;
-  logic [15:0]           weight_delay [2];
+  logic [15:0]           weight_delay [3];
   logic [15:0]           weight_delayed;
 
   for (genvar row = 0; row < 2; row++) begin : g_weight_row
     for (genvar column = 0; column < 2; column++) begin : g_weight_column
-      logic [7:0] unused_first;
-      logic [7:0] unused_second;
+      logic [7:0] first_copy;
+      logic [7:0] second_copy;
 
       mug_multiplier #(
         .A_WIDTH (8),
@@ -32,8 +32,8 @@ module mug_gram_scale #(
         .a       (weight_first[8 * row +: 8]),
         .b       (weight_second[8 * column +: 8]),
         .partial (weight_partial[row][column]),
-        .a_held  (unused_first),
-        .b_held  (unused_second)
+        .a_copy  (first_copy),
+        .b_copy  (second_copy)
       );
     end
   end
@@ -51,6 +51,7 @@ module mug_gram_scale #(
     weight_product <= 16'(weight_rounded >> 16);
     weight_delay[0] <= weight_product;
     weight_delay[1] <= weight_delay[0];
+    weight_delay[2] <= weight_delay[1];
   end
 
   assign weight_delayed = weight_delay[1];
@@ -73,9 +74,26 @@ module mug_gram_scale #(
   logic signed [26:0] sum_re;
   logic signed [26:0] sum_im;
 
+  // The accumulate flag steers 54 bits, so it is registered here once for
+  // each half of each sum. The copies are kept apart in synthesis.
+  logic [1:0] accumulate_re;
+  logic [1:0] accumulate_im;
+
+  for (genvar half = 0; half < 2; half++) begin : g_accumulate
+    (* keep *) always_ff @(posedge clk) begin
+      accumulate_re[half] <= accumulate_early;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      accumulate_im[half] <= accumulate_early;
+    end
+  end
+
   always_comb begin
-    total_re = accumulate ? sum_re : 27'sd0;
-    total_im = accumulate ? sum_im : 27'sd0;
+    total_re[13:0] = accumulate_re[0] ? sum_re[13:0] : 14'd0;
+    total_re[26:14] = accumulate_re[1] ? sum_re[26:14] : 13'd0;
+    total_im[13:0] = accumulate_im[0] ? sum_im[13:0] : 14'd0;
+    total_im[26:14] = accumulate_im[1] ? sum_im[26:14] : 13'd0;
     for (int pair = 0; pair < PAIRS; pair++) begin
       total_re = total_re + 27'(pair_re[pair]);
       total_im = total_im + 27'(pair_im[pair]);
@@ -106,8 +124,9 @@ module mug_gram_scale #(
   // the sign bit makes the narrowed entry unsigned, x + 32768, and the
   // offset times the weight is subtracted in the sum.
   logic [15:0]        narrow_offset [2];
-  logic [1:0]         positive_delay [2];
-  logic signed [17:0] scaled [2];
+  logic               positive [2];
+  logic signed [15:0] scaled [2];
+  logic signed [15:0] saturated [2];
 
   assign narrow_offset[0] = narrow(sum_re) ^ 16'h8000;
   assign narrow_offset[1] = narrow(sum_im) ^ 16'h8000;
@@ -115,63 +134,73 @@ module mug_gram_scale #(
   // sign of the narrowed entry, held beside the blocks
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
-      positive_delay[part] <= {positive_delay[part][0], narrow_offset[part][15]};
+      positive[part] <= narrow_offset[part][15];
     end
   end
 
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [1:0][1:0][15:0] partial;
-    logic [1:0][7:0]       weight_held;
 
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
-        logic [7:0] held_a;
-        logic [7:0] held_b;
+        logic [7:0] narrow_copy;
+        logic [7:0] weight_copy;
 
         mug_multiplier #(
           .A_WIDTH (8),
-          .B_WIDTH (8),
-          .HOLD_B  (row == 0)
+          .B_WIDTH (8)
         ) u_block (
           .clk     (clk),
           .a       (narrow_offset[part][8 * row +: 8]),
           .b       (weight_delayed[8 * column +: 8]),
           .partial (partial[row][column]),
-          .a_held  (held_a),
-          .b_held  (held_b)
+          .a_copy  (narrow_copy),
+          .b_copy  (weight_copy)
         );
-
-        if (row == 0) begin : g_weight_held
-          assign weight_held[column] = held_b;
-        end
       end
     end
 
-    // Round to nearest with ties away from zero. A negative entry takes
-    // 16383 and any other 16384, written as a carry so that the sign bit
-    // reaches one column of the adder only.
-    logic signed [33:0] full;
-
-    assign full = 34'(partial[0][0]) + (34'(partial[0][1]) << 8) + (34'(partial[1][0]) << 8) + (34'(partial[1][1]) << 16)
-                - (34'(weight_held) << 15) + 34'sd16383 + 34'(positive_delay[part][1]);
+    // The offset correction and the rounding constant are formed beside the
+    // blocks, so that the sum after them adds four terms and not six. A
+    // negative entry rounds with 16383 and any other with 16384.
+    logic signed [17:0] correction_high;
+    logic [14:0]        correction_low;
 
     always_ff @(posedge clk) begin
-      scaled[part] <= 18'(full >>> 15);
+      correction_high <= -18'(weight_delay[2]);
+      correction_low <= positive[part] ? 15'd16384 : 15'd16383;
+    end
+
+    logic signed [33:0] full;
+
+    assign full = 34'({partial[1][1], partial[0][0]}) + (34'(partial[0][1]) << 8) + (34'(partial[1][0]) << 8)
+                + {{1{correction_high[17]}}, correction_high, correction_low};
+
+    always_ff @(posedge clk) begin
+      scaled[part] <= full[30:15];
+    end
+
+    // The three top bits decide the saturation of all sixteen, so they are
+    // registered again for each half of the entry, kept apart in synthesis.
+    for (genvar half = 0; half < 2; half++) begin : g_top
+      logic [2:0] top;
+
+      (* keep *) always_ff @(posedge clk) begin
+        top <= full[32:30];
+      end
+
+      always_comb begin
+        if (top != {3{top[2]}}) begin
+          saturated[part][8 * half +: 8] = top[2] ? {half == 1, 7'd0} : {half == 0, 7'h7f};
+        end else begin
+          saturated[part][8 * half +: 8] = scaled[part][8 * half +: 8];
+        end
+      end
     end
   end
 
-  function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
-    if (value > 18'sd32767) begin
-      return 16'sd32767;
-    end
-    if (value < -18'sd32768) begin
-      return -16'sd32768;
-    end
-    return value[15:0];
-  endfunction
-
   // saturation is left to the cycle that assembles the Gram word
-  assign gram_re = saturate(scaled[0]);
-  assign gram_im = saturate(scaled[1]);
+  assign gram_re = saturated[0];
+  assign gram_im = saturated[1];
 
 endmodule

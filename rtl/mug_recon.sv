@@ -179,35 +179,36 @@ module mug_recon (
   logic [1:0] quadrant;
   logic [6:0] index;
 
-  // The angle select has its own copies of the rotation count and of the
-  // entering flag, kept apart in synthesis, because it is nine bits wide.
-  logic [2:0] b_rotation_code;
-  logic       entering_code;
+  // The angle select takes one-hot selects of its own, decoded in stage A
+  // and kept apart in synthesis, so that no select bit steers more than the
+  // nine bits of one angle field.
+  logic [4:0] code_select;
+  logic       code_entering;
 
-  (* keep *) always_ff @(posedge clk) begin
-    b_rotation_code <= a_rotation;
+  for (genvar field = 0; field < 5; field++) begin : g_code_select
+    (* keep *) always_ff @(posedge clk) begin
+      if (field == 4) begin
+        code_select[field] <= !grant_history[1] && a_rotation >= 3'd4;
+      end else begin
+        code_select[field] <= !grant_history[1] && a_rotation == 3'(field);
+      end
+    end
   end
 
   (* keep *) always_ff @(posedge clk) begin
     if (!reset_n) begin
-      entering_code <= 1'b0;
+      code_entering <= 1'b0;
     end else begin
-      entering_code <= grant_history[1];
+      code_entering <= grant_history[1];
     end
   end
 
-  always_comb begin
-    case (b_rotation_code)
-      3'd0: next_code = {2'b00, stage_word[40:34]};
-      3'd1: next_code = {2'b00, stage_word[33:27]};
-      3'd2: next_code = stage_word[8:0];
-      3'd3: next_code = stage_word[17:9];
-      default: next_code = stage_word[26:18];
-    endcase
-    if (entering_code) begin
-      next_code = {2'b00, angle_rd_data[47:41]};
-    end
-  end
+  assign next_code = ({9{code_select[0]}} & {2'b00, stage_word[40:34]})
+                   | ({9{code_select[1]}} & {2'b00, stage_word[33:27]})
+                   | ({9{code_select[2]}} & stage_word[8:0])
+                   | ({9{code_select[3]}} & stage_word[17:9])
+                   | ({9{code_select[4]}} & stage_word[26:18])
+                   | ({9{code_entering}} & {2'b00, angle_rd_data[47:41]});
 
   // quadrant fold, a psi code is a phi code in quadrant 0
   logic [6:0]  cosine_index;
@@ -398,6 +399,23 @@ module mug_recon (
     end
   end
 
+  // The bank and the busy term take copies of their own, because the
+  // vector port spends most of the write register's fanout.
+  logic write_bank;
+  logic write_busy;
+
+  (* keep *) always_ff @(posedge clk) begin
+    write_bank <= c_tone[0];
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_busy <= 1'b0;
+    end else begin
+      write_busy <= c_valid & c_final;
+    end
+  end
+
   always_ff @(posedge clk) begin
     write_tone <= c_tone;
     write_station <= c_station;
@@ -405,11 +423,11 @@ module mug_recon (
     write_elements <= {c_re3, rotated_sine, rotated_cosine, c_im1, c_re1, c_im0, c_re0};
   end
 
-  assign vector_wr_bank = write_tone[0];
+  assign vector_wr_bank = write_bank;
   assign vector_wr_addr = {write_station, write_tone[5:1]};
   assign vector_wr_data = {7'd0, write_station, write_tone, write_weight, 12'd0, write_elements};
   assign done_station = write_station;
 
-  assign busy = reading | (|grant_history) | a_valid | b_valid | c_valid | vector_wr_en;
+  assign busy = reading | (|grant_history) | a_valid | b_valid | c_valid | write_busy;
 
 endmodule

@@ -25,68 +25,63 @@ module mug_recon_rotator (
 
   for (genvar coefficient = 0; coefficient < 2; coefficient++) begin : g_coefficient
     logic [1:0][1:0][11:0] partial;
-    logic [1:0][5:0]       operand_held;
-    logic [1:0][5:0]       coefficient_held;
+    logic [1:0][5:0]       operand_copy;
+    logic [1:0][5:0]       coefficient_copy;
 
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
-        logic [5:0] unused_operand;
-        logic [5:0] unused_coefficient;
+        logic [5:0] block_operand;
+        logic [5:0] block_coefficient;
 
         mug_multiplier #(
           .A_WIDTH (6),
-          .B_WIDTH (6),
-          .HOLD_A  (column == 0),
-          .HOLD_B  (row == 0)
+          .B_WIDTH (6)
         ) u_block (
           .clk     (clk),
           .a       (operand_offset[6 * row +: 6]),
           .b       (coefficient_offset[coefficient][6 * column +: 6]),
           .partial (partial[row][column]),
-          .a_held  (unused_operand),
-          .b_held  (unused_coefficient)
+          .a_copy  (block_operand),
+          .b_copy  (block_coefficient)
         );
 
-        if (column == 0) begin : g_operand_held
-          assign operand_held[row] = unused_operand;
+        if (column == 0) begin : g_operand_copy
+          assign operand_copy[row] = block_operand;
         end
-        if (row == 0) begin : g_coefficient_held
-          assign coefficient_held[column] = unused_coefficient;
+        if (row == 0) begin : g_coefficient_copy
+          assign coefficient_copy[column] = block_coefficient;
         end
       end
     end
 
-    // product of the offset operands less the cross terms, exact in 26 bits
-    logic signed [25:0] product;
+    // The offset correction and the rounding constant are formed beside the
+    // blocks, so that the sum after them adds four terms and not seven. A
+    // negative product rounds with 511 and any other with 512.
+    logic signed [13:0] correction_high;
+    logic [9:0]         correction_low;
     logic               positive;
 
-    assign product = 26'(partial[0][0]) + (26'(partial[0][1]) << 6) + (26'(partial[1][0]) << 6) + (26'(partial[1][1]) << 12)
-                   - (26'(operand_held) << 11) - (26'(coefficient_held) << 11) + 26'sd4194304;
-
-    // Round to nearest with ties away from zero. A negative product takes
-    // 511 and any other 512, written as a carry so that the sign bits
-    // reach one column of the adder only.
-    assign positive = !(operand_held[1][5] ^ coefficient_held[1][5]);
-
-    function automatic logic signed [11:0] round_product(
-      input logic signed [25:0] value,
-      input logic               carry
-    );
-      logic signed [25:0] rounded;
-      logic signed [15:0] shifted;
-      rounded = value + 26'sd511 + 26'(carry);
-      shifted = 16'(rounded >>> 10);
-      if (shifted > 16'sd2047) begin
-        return 12'sd2047;
-      end
-      if (shifted < -16'sd2048) begin
-        return -12'sd2048;
-      end
-      return shifted[11:0];
-    endfunction
+    assign positive = !(operand_copy[1][5] ^ coefficient_copy[1][5]);
 
     always_ff @(posedge clk) begin
-      rotated[coefficient] <= round_product(product, positive);
+      correction_high <= 14'sd2048 - 14'(operand_copy) - 14'(coefficient_copy);
+      correction_low <= positive ? 10'd512 : 10'd511;
+    end
+
+    // exact product plus the rounding constant
+    logic signed [25:0] product;
+
+    assign product = 26'({partial[1][1], partial[0][0]}) + (26'(partial[0][1]) << 6) + (26'(partial[1][0]) << 6)
+                   + {correction_high[13], correction_high, 1'b0, correction_low};
+
+    // Only the product of -2048 and -1024 leaves the twelve bits after the
+    // shift, but every case is saturated.
+    always_ff @(posedge clk) begin
+      if (product[25:21] != {5{product[25]}}) begin
+        rotated[coefficient] <= product[25] ? -12'sd2048 : 12'sd2047;
+      end else begin
+        rotated[coefficient] <= product[21:10];
+      end
     end
   end
 
