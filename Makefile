@@ -26,8 +26,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all synth floorplan place placed timing flow-ci flow-check picture clean FORCE
+.PHONY: all check synth floorplan place placed timing flow-ci flow-check picture clean FORCE
 all: timing flow-check
+
+# the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
+check:
+	THREADS=$(THREADS) bash tests/check.sh
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/pdn.odb

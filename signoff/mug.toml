@@ -27,3 +27,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops after the floorplan and the chains are stitched after placement"
+
+# The scan pins are static in functional mode, where the SDC times them at half a period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
