@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow on the full block. Timing is at the SS corner in functional mode, with ideal
+clocks and placement parasitics until a clock tree and routing exist. A dash means the stage was not reached.
+
+===  =========  ========  ================  =========  ===========  =========  ========  =====  ============  ===========================
+run  commit     lanes     stage reached     WNS (ps)   TNS (ps)     hold (ps)  overflow  DRC    area (um2)    record
+===  =========  ========  ================  =========  ===========  =========  ========  =====  ============  ===========================
+01   (tree)     4         synthesis         --         --           --         --        --     21,573        ``r01-first-synthesis.rst``
+02   (tree)     4         detailed place    -128.8     -133,980     +7.3       --        --     21,813        ``r02-first-placement.rst``
+03   0d7a59f    2         detailed place    -23.5      -29.9        +6.9       --        --     22,440        ``r03-placed-timing.rst``
+===  =========  ========  ================  =========  ===========  =========  ========  =====  ============  ===========================
+
+Runs 01 and 02 were made from the working tree between commits, so they name no commit.
