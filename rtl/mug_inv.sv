@@ -448,15 +448,22 @@ module mug_inv (
   // earlier cycle is read from its input side, and a unit result from its next-state value.
 
   // pivot reciprocals at t = 3, 14, 25, 36 and user 2 at t = 47, selected in the same cycle
+  logic [32:0] pivot_update;
   logic [32:0] pivot_choice [5];
   logic [32:0] pivot_value;
 
+  // Only Schur updates reach a pivot, and their results repeat the sign in bits 25 to 20, so the
+  // sign extension is spread over those registers rather than taken from bit 19 alone.
+  assign pivot_update = {{3{dot_result[0][25]}}, {2{dot_result[0][24]}}, {2{dot_result[0][23]}},
+                         {2{dot_result[0][22]}}, {2{dot_result[0][21]}}, {2{dot_result[0][20]}},
+                         dot_result[0][19:0]};
+
   always_comb begin
-    pivot_choice[0] = 33'($signed(dot_result[0][19:0]));
-    pivot_choice[1] = 33'($signed(dot_result[0][19:0]));
+    pivot_choice[0] = pivot_update;
+    pivot_choice[1] = pivot_update;
     pivot_choice[2] = {1'b0, total2[0]};
     pivot_choice[3] = 33'($signed(entry00));
-    pivot_choice[4] = 33'($signed(dot_result[0][19:0]));
+    pivot_choice[4] = pivot_update;
   end
 
   mug_inv_operand #(.WIDTH(33), .LEAD(0), .REGISTERED(1'b0)) u_pivot_select (
@@ -514,6 +521,12 @@ module mug_inv (
   logic [40:0] real_operand;
   logic [40:0] imag_operand;
   logic [40:0] cross_operand;
+  logic [6:0]  real_copy_choice [5];
+  logic [6:0]  imag_copy_choice [5];
+  logic [6:0]  cross_copy_choice [5];
+  logic [6:0]  real_copy;
+  logic [6:0]  imag_copy;
+  logic [6:0]  cross_copy;
 
   always_comb begin
     factor_entry[4] = widen_complex(word1[0][31:0]);
@@ -537,7 +550,36 @@ module mug_inv (
     cross_choice[2] = '0;
     cross_choice[3] = '0;
     cross_choice[4] = '0;
+
+    for (int slot = 0; slot < 5; slot++) begin
+      real_copy_choice[slot] = {real_choice[slot][19], real_choice[slot][40:36], real_choice[slot][20]};
+      imag_copy_choice[slot] = {imag_choice[slot][19], imag_choice[slot][40:36], imag_choice[slot][20]};
+      cross_copy_choice[slot] = {cross_choice[slot][19], cross_choice[slot][40:36], cross_choice[slot][20]};
+    end
   end
+
+  // Second copies of the entry sign, the length and the lowest mantissa bit, in their own select
+  // instances so that synthesis keeps them apart from the operand registers.
+  mug_inv_operand #(.WIDTH(7)) u_real_copy (
+    .clk,
+    .reset_n,
+    .choice (real_copy_choice),
+    .value  (real_copy)
+  );
+
+  mug_inv_operand #(.WIDTH(7)) u_imag_copy (
+    .clk,
+    .reset_n,
+    .choice (imag_copy_choice),
+    .value  (imag_copy)
+  );
+
+  mug_inv_operand #(.WIDTH(7)) u_cross_copy (
+    .clk,
+    .reset_n,
+    .choice (cross_copy_choice),
+    .value  (cross_copy)
+  );
 
   mug_inv_operand #(.WIDTH(41)) u_real_operand (
     .clk,
@@ -562,35 +604,46 @@ module mug_inv (
 
   mug_inv_factor u_factor_real (
     .clk,
-    .entry       (real_operand[19:0]),
-    .mantissa    (real_operand[35:20]),
-    .length      (real_operand[40:36]),
-    .factor      (factor[19:0]),
-    .factor_next (factor_next[19:0])
+    .entry        (real_operand[19:0]),
+    .entry_sign   (real_copy[6]),
+    .mantissa     (real_operand[35:20]),
+    .mantissa_low (real_copy[0]),
+    .length       (real_operand[40:36]),
+    .length_copy  (real_copy[5:1]),
+    .factor       (factor[19:0]),
+    .factor_next  (factor_next[19:0])
   );
 
   mug_inv_factor u_factor_imag (
     .clk,
-    .entry       (imag_operand[19:0]),
-    .mantissa    (imag_operand[35:20]),
-    .length      (imag_operand[40:36]),
-    .factor      (factor[39:20]),
-    .factor_next (factor_next[39:20])
+    .entry        (imag_operand[19:0]),
+    .entry_sign   (imag_copy[6]),
+    .mantissa     (imag_operand[35:20]),
+    .mantissa_low (imag_copy[0]),
+    .length       (imag_operand[40:36]),
+    .length_copy  (imag_copy[5:1]),
+    .factor       (factor[39:20]),
+    .factor_next  (factor_next[39:20])
   );
 
   mug_inv_factor u_factor_cross (
     .clk,
-    .entry       (cross_operand[19:0]),
-    .mantissa    (cross_operand[35:20]),
-    .length      (cross_operand[40:36]),
-    .factor      (cross_factor),
-    .factor_next (cross_factor_next)
+    .entry        (cross_operand[19:0]),
+    .entry_sign   (cross_copy[6]),
+    .mantissa     (cross_operand[35:20]),
+    .mantissa_low (cross_copy[0]),
+    .length       (cross_operand[40:36]),
+    .length_copy  (cross_copy[5:1]),
+    .factor       (cross_factor),
+    .factor_next  (cross_factor_next)
   );
 
   // Schur updates, inverse factors and squared magnitudes
   logic [39:0]    factor13_next;
   dot_operation_t dot_choice [6][5];
   dot_operation_t dot_operation [6];
+  logic [5:0]     second_right_low;
+  logic [1:0]     second_left_low [6];
 
   assign factor13_next = {cross_factor_next, cross_factor};
 
@@ -643,48 +696,77 @@ module mug_inv (
       .value  (operand)
     );
 
+    // second copies of the lowest multiplier bits and of the second multiplicand's two lowest bits
+    logic [3:0] low_choice [5];
+    logic [3:0] low_copy;
+
+    always_comb begin
+      for (int slot = 0; slot < 5; slot++) begin
+        low_choice[slot] = {dot_choice[unit][slot].second_left[1:0], dot_choice[unit][slot].second_right[0],
+                            dot_choice[unit][slot].first_right[0]};
+      end
+    end
+
+    mug_inv_operand #(.WIDTH(4)) u_low_copy (
+      .clk,
+      .reset_n,
+      .choice (low_choice),
+      .value  (low_copy)
+    );
+
     if (unit == 5) begin : g_bypass
       // The squared magnitude of x13 at t = 37 needs dot 0's result of the same cycle, so its
-      // imaginary part bypasses the operand register.
-      logic [39:0] bypass_choice [5];
+      // imaginary part bypasses the operand register. Every four bits of the bypass mux have their
+      // own phase ring, so that the select reaches the mux from a lightly loaded register.
+      logic [39:0] registered_value;
+      logic [39:0] early_value;
       logic [39:0] bypass_value;
 
-      always_comb begin
-        for (int slot = 0; slot < 5; slot++) begin
-          bypass_choice[slot] = {operand.second_right, operand.second_left};
-        end
-        bypass_choice[2] = {dot_result[0][19:0], dot_result[0][19:0]};
-      end
+      assign registered_value = {operand.second_right, operand.second_left};
+      assign early_value = {dot_result[0][19:0], dot_result[0][19:0]};
 
-      mug_inv_operand #(.WIDTH(40), .LEAD(0), .REGISTERED(1'b0)) u_bypass (
-        .clk,
-        .reset_n,
-        .choice (bypass_choice),
-        .value  (bypass_value)
-      );
+      for (genvar slice = 0; slice < 10; slice++) begin : g_slice
+        logic [4:0] hot;
+
+        mug_inv_ring #(.LEAD(0)) u_ring (
+          .clk,
+          .reset_n,
+          .hot
+        );
+
+        assign bypass_value[4 * slice +: 4] = hot[2] ? early_value[4 * slice +: 4] : registered_value[4 * slice +: 4];
+      end
 
       always_comb begin
         dot_operation[unit] = operand;
         dot_operation[unit].second_left = bypass_value[19:0];
         dot_operation[unit].second_right = bypass_value[39:20];
       end
+      assign second_right_low[unit] = bypass_value[20];
+      assign second_left_low[unit] = bypass_value[1:0];
     end else begin : g_direct
       assign dot_operation[unit] = operand;
+      assign second_right_low[unit] = low_copy[1];
+      assign second_left_low[unit] = low_copy[3:2];
     end
 
     mug_inv_dot u_dot (
       .clk,
-      .first_left    (dot_operation[unit].first_left),
-      .first_right   (dot_operation[unit].first_right),
-      .first_negate  (dot_operation[unit].first_negate),
-      .second_left   (dot_operation[unit].second_left),
-      .second_right  (dot_operation[unit].second_right),
-      .second_negate (dot_operation[unit].second_negate),
-      .addend        (dot_operation[unit].addend),
-      .offset        (dot_operation[unit].offset),
-      .square        (dot_operation[unit].square),
-      .total         (dot_total[unit]),
-      .result        (dot_result[unit])
+      .first_left       (dot_operation[unit].first_left),
+      .first_left_low   (dot_operation[unit].first_left[1:0]),
+      .first_right      (dot_operation[unit].first_right),
+      .first_right_low  (low_copy[0]),
+      .first_negate     (dot_operation[unit].first_negate),
+      .second_left      (dot_operation[unit].second_left),
+      .second_left_low  (second_left_low[unit]),
+      .second_right     (dot_operation[unit].second_right),
+      .second_right_low (second_right_low[unit]),
+      .second_negate    (dot_operation[unit].second_negate),
+      .addend           (dot_operation[unit].addend),
+      .offset           (dot_operation[unit].offset),
+      .square           (dot_operation[unit].square),
+      .total            (dot_total[unit]),
+      .result           (dot_result[unit])
     );
   end
 
@@ -724,20 +806,49 @@ module mug_inv (
     .value  (second_operand)
   );
 
+  logic [0:0] first_copy_choice [5];
+  logic [0:0] second_copy_choice [5];
+  logic       first_copy;
+  logic       second_copy;
+
+  always_comb begin
+    for (int slot = 0; slot < 5; slot++) begin
+      first_copy_choice[slot] = first_choice[slot][26];
+      second_copy_choice[slot] = second_choice[slot][26];
+    end
+  end
+
+  // second copies of the lowest mantissa bit
+  mug_inv_operand #(.WIDTH(1)) u_first_copy (
+    .clk,
+    .reset_n,
+    .choice (first_copy_choice),
+    .value  (first_copy)
+  );
+
+  mug_inv_operand #(.WIDTH(1)) u_second_copy (
+    .clk,
+    .reset_n,
+    .choice (second_copy_choice),
+    .value  (second_copy)
+  );
+
   mug_inv_term u_first_term (
     .clk,
-    .square   (first_operand[25:0]),
-    .mantissa (first_operand[41:26]),
-    .length   (first_operand[46:42]),
-    .term     (first_term)
+    .square       (first_operand[25:0]),
+    .mantissa     (first_operand[41:26]),
+    .mantissa_low (first_copy),
+    .length       (first_operand[46:42]),
+    .term         (first_term)
   );
 
   mug_inv_term u_second_term (
     .clk,
-    .square   (second_operand[25:0]),
-    .mantissa (second_operand[41:26]),
-    .length   (second_operand[46:42]),
-    .term     (second_term)
+    .square       (second_operand[25:0]),
+    .mantissa     (second_operand[41:26]),
+    .mantissa_low (second_copy),
+    .length       (second_operand[46:42]),
+    .term         (second_term)
   );
 
   // per-user SNRs, all four valid at t = 54

@@ -1,10 +1,14 @@
 module mug_inv_dot (
   input  logic        clk,
   input  logic [19:0] first_left,
+  input  logic [1:0]  first_left_low,
   input  logic [19:0] first_right,
+  input  logic        first_right_low,
   input  logic        first_negate,
   input  logic [19:0] second_left,
+  input  logic [1:0]  second_left_low,
   input  logic [19:0] second_right,
+  input  logic        second_right_low,
   input  logic        second_negate,
   input  logic [41:0] addend,
   input  logic [41:0] offset,
@@ -26,12 +30,14 @@ module mug_inv_dot (
     .ADDENDS            (2),
     .WIDTH              (42)
   ) u_multiply (
-    .multiplicand ('{first_left, second_left}),
-    .multiplier   ('{first_right, second_right}),
-    .negate       ({second_negate, first_negate}),
-    .addend       ('{addend, offset}),
-    .sum          (sum),
-    .carry        (carry)
+    .multiplicand     ('{first_left, second_left}),
+    .multiplier       ('{first_right, second_right}),
+    .negate           ({second_negate, first_negate}),
+    .multiplicand_low ('{first_left_low, second_left_low}),
+    .multiplier_low   ({second_right_low, first_right_low}),
+    .addend           ('{addend, offset}),
+    .sum              (sum),
+    .carry            (carry)
   );
 
   always_ff @(posedge clk) begin

@@ -1,22 +1,25 @@
 module mug_inv_factor (
   input  logic        clk,
   input  logic [19:0] entry,
+  input  logic        entry_sign,
   input  logic [15:0] mantissa,
+  input  logic        mantissa_low,
   input  logic [4:0]  length,
+  input  logic [4:0]  length_copy,
   output logic [19:0] factor,
   output logic [19:0] factor_next
 );
 
-  // the product is negative exactly when the entry is, so the tie direction is known before the multiply
+  // The product is negative exactly when the entry is, so the tie direction is known before the
+  // multiply. The rounding constant is 2^(shift-1) - 1 and the entry's sign adds back the one for a
+  // positive entry, so that the sign register is not a load of the constant. The multiplicand is
+  // extended by a second copy of the sign, which takes half of the Booth rows' sign loads.
   logic [4:0]  shift;
   logic [37:0] rounding;
 
   always_comb begin
     shift = length + 5'd2;
-    rounding = 38'(1) << (shift - 5'd1);
-    if (entry[19]) begin
-      rounding = rounding - 38'd1;
-    end
+    rounding = (38'(1) << (length_copy + 5'd1)) - 38'd1;
   end
 
   logic [37:0] sum;
@@ -24,17 +27,19 @@ module mug_inv_factor (
 
   mug_inv_multiply #(
     .PRODUCTS           (1),
-    .MULTIPLICAND_WIDTH (20),
+    .MULTIPLICAND_WIDTH (21),
     .MULTIPLIER_WIDTH   (17),
-    .ADDENDS            (1),
+    .ADDENDS            (2),
     .WIDTH              (38)
   ) u_multiply (
-    .multiplicand ('{entry}),
-    .multiplier   ('{{1'b0, mantissa}}),
-    .negate       (1'b0),
-    .addend       ('{rounding}),
-    .sum          (sum),
-    .carry        (carry)
+    .multiplicand     ('{{entry_sign, entry}}),
+    .multiplier       ('{{1'b0, mantissa}}),
+    .negate           (1'b0),
+    .multiplicand_low ('{entry[1:0]}),
+    .multiplier_low   (mantissa_low),
+    .addend           ('{rounding, {37'b0, ~entry[19]}}),
+    .sum              (sum),
+    .carry            (carry)
   );
 
   // The shift is decoded to one select line for each of its 20 values, so that every select

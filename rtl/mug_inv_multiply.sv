@@ -11,12 +11,15 @@ module mug_inv_multiply #(
   input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand [PRODUCTS],
   input  logic [MULTIPLIER_BITS-1:0]    multiplier [PRODUCTS],
   input  logic [PRODUCTS-1:0]           negate,
+  input  logic [PRODUCTS-1:0]           multiplier_low,
+  input  logic [1:0]                    multiplicand_low [PRODUCTS],
   input  logic [WIDTH-1:0]              addend [ADDENDS],
   output logic [WIDTH-1:0]              sum,
   output logic [WIDTH-1:0]              carry
 );
 
   localparam int ROWS = PRODUCTS * (GROUPS + 1) + ADDENDS + 1;
+  localparam int HALF = (MULTIPLICAND_WIDTH + 1) / 2;
 
   function automatic int reduced(input int count);
     return 2 * (count / 3) + count % 3;
@@ -88,13 +91,27 @@ module mug_inv_multiply #(
         logic                        one;
         logic                        two;
         logic                        negative;
+        logic [MULTIPLICAND_WIDTH:0] ones;
         logic [MULTIPLICAND_WIDTH:0] selected;
+
+        // the upper rows take the two lowest multiplicand bits from second register copies
+        if (group >= GROUPS / 2) begin
+          single[1:0] = multiplicand_low[product];
+          double[2:1] = multiplicand_low[product];
+        end
 
         one = digits[product][3 * group];
         two = digits[product][3 * group + 1];
         negative = digits[product][3 * group + 2] ^ negate[product];
 
-        selected = ({(MULTIPLICAND_WIDTH + 1){one}} & single) | ({(MULTIPLICAND_WIDTH + 1){two}} & double);
+        // The first digit's one flag is the multiplier's lowest bit. Its upper half comes from a
+        // second register copy of that bit, so that neither register drives the whole row.
+        ones = {(MULTIPLICAND_WIDTH + 1){one}};
+        if (group == 0 && !ENCODED) begin
+          ones[MULTIPLICAND_WIDTH:HALF] = {(MULTIPLICAND_WIDTH + 1 - HALF){multiplier_low[product]}};
+        end
+
+        selected = (ones & single) | ({(MULTIPLICAND_WIDTH + 1){two}} & double);
         selected = selected ^ {(MULTIPLICAND_WIDTH + 1){negative}};
         selected[MULTIPLICAND_WIDTH] = ~selected[MULTIPLICAND_WIDTH];
 

@@ -91,12 +91,14 @@ module mug_inv_recip (
     .ADDENDS            (1),
     .WIDTH              (23)
   ) u_error (
-    .multiplicand ('{{1'b0, seed_stage}}),
-    .multiplier   ('{digits_stage}),
-    .negate       (1'b1),
-    .addend       ('{23'h004000}),
-    .sum          (error_sum),
-    .carry        (error_carry)
+    .multiplicand     ('{{1'b0, seed_stage}}),
+    .multiplier       ('{digits_stage}),
+    .negate           (1'b1),
+    .multiplicand_low ('{seed_stage[1:0]}),
+    .multiplier_low   (1'b0),
+    .addend           ('{23'h004000}),
+    .sum              (error_sum),
+    .carry            (error_carry)
   );
 
   logic [22:0] error_sum_stage;
@@ -141,12 +143,14 @@ module mug_inv_recip (
     .ADDENDS            (1),
     .WIDTH              (32)
   ) u_result (
-    .multiplicand ('{{1'b0, seed_correction}}),
-    .multiplier   ('{correction_digits}),
-    .negate       (1'b0),
-    .addend       ('{{1'b0, seed_correction, 15'h4000}}),
-    .sum          (result_sum),
-    .carry        (result_carry)
+    .multiplicand     ('{{1'b0, seed_correction}}),
+    .multiplier       ('{correction_digits}),
+    .negate           (1'b0),
+    .multiplicand_low ('{seed_correction[1:0]}),
+    .multiplier_low   (1'b0),
+    .addend           ('{{1'b0, seed_correction, 15'h4000}}),
+    .sum              (result_sum),
+    .carry            (result_carry)
   );
 
   // scaling for an SNR, decoded a stage early to one select line for each amount
@@ -189,8 +193,21 @@ module mug_inv_recip (
   always_ff @(posedge clk) begin
     mantissa <= mantissa_next;
     length <= length_next;
+  end
+
+  // The upper half of the SNR shift takes its low select lines from second copies, kept apart
+  // from the first in synthesis.
+  logic [2:0] scale_left_copy;
+  logic [1:0] scale_right_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
     scale_left <= left_stage;
     scale_right <= right_stage;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    scale_left_copy <= left_stage;
+    scale_right_copy <= right_stage[1:0];
   end
 
   // SNR, rounded and saturated to unsigned Q8.8, the rounding half taken from the select lines
@@ -203,7 +220,7 @@ module mug_inv_recip (
   always_comb begin
     widened = '0;
     for (int amount = 0; amount < 3; amount++) begin
-      widened = widened | ({18{scale_left[amount]}} & (18'(mantissa) << amount));
+      widened = widened | ({{9{scale_left_copy[amount]}}, {9{scale_left[amount]}}} & (18'(mantissa) << amount));
     end
     half = scale_right >> 1;
     rounded_value = widened + half;
@@ -211,7 +228,11 @@ module mug_inv_recip (
       scaled[bit_index] = 1'b0;
       for (int amount = 0; amount < 18; amount++) begin
         if (bit_index + amount < 18) begin
-          scaled[bit_index] = scaled[bit_index] | (scale_right[amount] & rounded_value[bit_index + amount]);
+          if (bit_index >= 9 && amount < 2) begin
+            scaled[bit_index] = scaled[bit_index] | (scale_right_copy[amount] & rounded_value[bit_index + amount]);
+          end else begin
+            scaled[bit_index] = scaled[bit_index] | (scale_right[amount] & rounded_value[bit_index + amount]);
+          end
         end
       end
     end

@@ -2,6 +2,7 @@ module mug_inv_term (
   input  logic        clk,
   input  logic [25:0] square,
   input  logic [15:0] mantissa,
+  input  logic        mantissa_low,
   input  logic [4:0]  length,
   output logic [31:0] term
 );
@@ -28,12 +29,14 @@ module mug_inv_term (
     .ADDENDS            (1),
     .WIDTH              (44)
   ) u_multiply (
-    .multiplicand ('{{1'b0, square}}),
-    .multiplier   ('{{1'b0, mantissa}}),
-    .negate       (1'b0),
-    .addend       ('{rounding}),
-    .sum          (sum),
-    .carry        (carry)
+    .multiplicand     ('{{1'b0, square}}),
+    .multiplier       ('{{1'b0, mantissa}}),
+    .negate           (1'b0),
+    .multiplicand_low ('{square[1:0]}),
+    .multiplier_low   (mantissa_low),
+    .addend           ('{rounding}),
+    .sum              (sum),
+    .carry            (carry)
   );
 
   // The product is shifted left by two and then right by length - 1. The shift is decoded to
