@@ -26,6 +26,8 @@ module mug_reduce (
   logic [31:0] user_result [4];
 
   // input register
+  // The sample is taken every cycle and used only under sample_valid, so that snr_valid, an inversion pipeline
+  // register, drives no load enables here.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sample_valid <= 1'b0;
@@ -34,11 +36,9 @@ module mug_reduce (
       sample_data <= '0;
     end else begin
       sample_valid <= snr_valid;
-      if (snr_valid) begin
-        sample_first <= (snr_tone == 6'd0);
-        sample_last <= snr_last;
-        sample_data <= snr_data;
-      end
+      sample_first <= (snr_tone == 6'd0);
+      sample_last <= snr_last;
+      sample_data <= snr_data;
     end
   end
 
