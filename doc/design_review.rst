@@ -46,9 +46,12 @@ Findings on the plan
        24 partial-product gates, and the scan input of the next flop makes 25
        loads. The Gram reference copy for each lane is the same.
      - high
-     - One copy for each multiplier that uses the value, 13 loads, with
-       fanout counted through buffers and inverters, scan inputs included.
-     - fanout script on the placed and final netlists
+     - Every product is built from small unsigned multiplier blocks, and
+       every block and every inversion multiplier registers its own copy of
+       its operands. Fanout is counted through buffers and inverters, scan
+       inputs included.
+     - Open. The fanout script on the placed netlist of run 03 counts 207
+       registers of the three pipelines over 24.
    * - R4
      - The core reset falls during tone beat 30 while a registered
        ``fb_ready`` is still high, so the beat enters logic in reset and beat
@@ -75,9 +78,9 @@ Findings on the plan
        instead of 8, and L of 3, 6 or 7 also misses 40/L. At L=8 the Gram
        buffer handover sets the group interval at about 325 cycles.
      - medium
-     - L is chosen from 2, 4 and 8 only.
-     - ``+test=workload`` (``group_cycles`` and ``gram_lanes``) at the chosen
-       L, and a run at each allowed L is planned
+     - L is chosen from 2, 4 and 8 only, and is 2.
+     - ``+test=workload`` at L=2 (``group_cycles`` 1280, ``gram_lanes`` 2),
+       and the Gram unit testbench at L of 2, 4 and 8
    * - R7
      - A 16 by 16 multiply is about 1,150 cells, so twenty of them exceed the
        inversion's first budget of 22,000 cells before its state flops, and
@@ -85,7 +88,8 @@ Findings on the plan
      - medium
      - The inversion is budgeted at 28,000 cells and the Gram unit at 3,100 a
        lane plus 3,500. L and the outline are set from the first synthesis.
-     - first synthesis run record, with cells for each module
+       The budget is superseded by the measured 114,548 cells of run 03.
+     - run records 01 and 03, with cells for each module
    * - R8
      - The inversion's clock gate drives about 2,700 flops and ingest's about
        200, so under one trunk their subtrees differ by up to 84 ps, beyond
@@ -94,8 +98,8 @@ Findings on the plan
      - The tree is balanced through the clock gates by cloning them at leaf
        clusters or by padding the shallow branches, and skew is reported for
        each gated branch.
-     - clock tree run, with skew and insertion for each domain and gated
-       branch
+     - Planned: a clock tree run, with skew and insertion for each domain
+       and gated branch. No clock tree has been built yet.
    * - R9
      - The macros need 50 ps of hold on every input and a scan flop's
        clock-to-output at FF is 28 to 35 ps, so each macro input misses hold by
@@ -103,7 +107,8 @@ Findings on the plan
      - medium
      - The macros are clocked about 50 ps early from a tap above the leaves,
        paid for by the read path's slack.
-     - hold at FF on every macro input after the clock tree
+     - Planned: hold at FF on every macro input after the clock tree. No
+       clock tree has been built yet.
    * - R10
      - Two stacked 42 um angle macros are 84 um tall, more than half the die
        height, and the scan pins planned below them had no room.
@@ -111,7 +116,8 @@ Findings on the plan
      - The stack sits flush with the south-west corner, the parser pins stand
        above it, and the scan pins move to the south edge beside the AXI4-Lite
        pins.
-     - floorplan check script in CI
+     - floorplan check script (``scripts/check_floorplan.tcl``), which
+       passes on the stitched database in CI
 
 Findings on the revised plan
 ============================

@@ -52,9 +52,12 @@ of setup uncertainty, the block keeps the rest of the period.
    scan (shift mode)    south  both        3.0 ns    6.97 ns   10 ns
    ===================  =====  ==========  ========  ========  ==========
 
-The precoder's share covers the route across the radio subsystem. Every output
-leaves a register directly, and every input is modelled as driven by
-BUFx4_ASAP7_75t_L, with 10 fF on every output.
+The precoder's share covers the route across the radio subsystem. Every
+output leaves a register directly or through the AND gate that holds it low
+during reset, and every input is modelled as driven by BUFx4_ASAP7_75t_L, with
+10 fF on every output. The block does not yet meet its own share at
+``vec_valid`` in the latest placement (see the specification, section
+Measurement).
 
 Pins
 ====
@@ -95,9 +98,9 @@ beside the AXI4-Lite pins. There are 16 chains: chains 0 to 14 shift on
 ``scan_en`` opens every clock gate. The chains are built from SDFH flops,
 which have an inverting output, so the test patterns must follow the inversion
 along each chain. The reset synchronizer flops are not on any chain. At the
-first placement the core chains hold 749 or 750 flops and the fab_clk chain
-162, so a full load takes 750 shift cycles, 7.5 us at 100 MHz. The final
-lengths are fixed at stitching and delivered with the netlist.
+latest placement (run 03) the core chains hold 942 or 943 flops and the
+fab_clk chain 162, so a full load takes 943 shift cycles, 9.43 us at 100 MHz.
+The final lengths are fixed at stitching and delivered with the netlist.
 
 Views
 =====

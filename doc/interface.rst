@@ -225,8 +225,8 @@ Every command returns one result of three 64-bit beats, in command order.
 
 SNRs are unsigned Q8.8. Users at or beyond the group size report zero. A
 readout or a rejected command has zero in beats 1 and 2. A readout's result is
-sent after its last vector beat has transferred. GROUPS counts an evaluate when
-its third result beat transfers.
+sent after its last vector beat has transferred. GROUPS counts an evaluate in
+the cycle after its third result beat transfers.
 
 Readout
 -------
@@ -263,7 +263,7 @@ returns the register contents of the fab cycle after its address transfers.
    address  name        access  reset value   contents
    =======  ==========  ======  ============  =============================================
    0x000    ID          RO      0x4D554701    block identifier
-   0x004    CAP         RO      0x00004084    capabilities (value at L=4)
+   0x004    CAP         RO      0x00004082    capabilities (value at L=2)
    0x008    STATUS      RO      see fields    crossing state
    0x010    STATIONS    RO      0x00030000    station states, queue and unit state
    0x014    ERRORS      RO      0x00000000    error counts
@@ -428,9 +428,9 @@ Conflicts
      - Results leave in command order, whatever order the units finish in,
        and a rejected command waits behind the results of earlier commands.
    * - counter and clear
-     - When a header error or a rejection falls in the core cycle in which a
-       clear of the same counter is performed, the clear wins and the event is
-       not counted.
+     - When a clear of a counter is performed in the core cycle in which a
+       header error or a rejection is counted, one cycle after the event, the
+       clear wins and the event is not counted.
    * - status capture and read
      - A read returns the capture as it stood in the fab cycle after its
        address transferred. A capture in that same cycle is seen by the next

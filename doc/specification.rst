@@ -11,16 +11,16 @@ four stations returns each user's zero-forcing SNR as a mean and a minimum over
 the 64 tones. It also streams a group's vectors to the precoder.
 
 The block is one flat level on ASAP7, timed at 1.0 GHz, with six SRAM macros
-and about 129,000 cells at four Gram lanes in its first synthesis. The SoC
-carries three instances, one per radio. Ports, registers and message formats
-are specified in the interface specification. The Python reference model
-(``model/mug_arith.py`` for the arithmetic, ``model/mug_model.py`` for the
-command behaviour) defines every result bit for bit.
+and about 114,500 cells at two Gram lanes. The SoC carries three instances,
+one per radio. Ports, registers and message formats are specified in the
+interface specification. The Python reference model (``model/mug_arith.py``
+for the arithmetic, ``model/mug_model.py`` for the command behaviour) defines
+every result bit for bit.
 
-Two figures stay open until RTL freeze: the Gram lane count L (planned 4,
-chosen from 2, 4 and 8) and the die outline. Both are fixed from the
-synthesized cell count and area, and the outline then joins the locked
-limits.
+The Gram lane count L is 2 (the default of the ``LANES`` parameter of
+``mug``), chosen from 2, 4 and 8 after the first synthesis. The die outline
+stays open until RTL freeze. It is fixed from the synthesized area and then
+joins the locked limits.
 
 Function
 ========
@@ -50,33 +50,37 @@ group's vector words to the precoder, tone by tone.
 
 .. table:: Units
 
-   ================  ================  ============================================  ==========================  =======  =================
-   unit              module            job                                           rate                        plan     first synthesis
-   ================  ================  ============================================  ==========================  =======  =================
-   ingest            ``mug_ingest``    header check, tone words to the angle         one beat a cycle            1,000    701
+   ================  ================  ============================================  ==========================  =======  ========
+   unit              module            job                                           rate                        plan     run 03
+   ================  ================  ============================================  ==========================  =======  ========
+   ingest            ``mug_ingest``    header check, tone words to the angle         one beat a cycle            1,000    669
                                        buffer, reconstruction queue
-   reconstruction    ``mug_recon``     table lookup, six rotations a vector          a vector every 6 cycles     7,000    5,454
+   reconstruction    ``mug_recon``     table lookup, six rotations a vector          a vector every 6 cycles     7,000    5,664
    vector port       ``mug_vec_port``  arbitration of both vector macros             one access a macro a cycle  1,500    797
-   Gram              ``mug_gram``      L complex multiply-accumulate lanes,          a tone every 40/L cycles    16,000   31,680
+   Gram              ``mug_gram``      L complex multiply-accumulate lanes,          a tone every 40/L cycles    16,000   22,384
                                        weight scaling, rounding
-   inversion         ``mug_inv``       LDL, reciprocals, inverse diagonal, SNR       a tone every 5 cycles       28,000   77,256
+   inversion         ``mug_inv``       LDL, reciprocals, inverse diagonal, SNR       a tone every 5 cycles       28,000   69,518
    reduction         ``mug_reduce``    per-user sum and minimum over 64 tones        a tone every 5 cycles       1,000    2,569
-   control           ``mug_ctrl``      command queue, station table, Gram buffer                                 2,500    8,668
+   control           ``mug_ctrl``      command queue, station table, Gram buffer                                 2,500    10,657
                                        handover, results, readout
-   registers         ``mug_regs``      AXI4-Lite slave, registers, crossings         one access at a time        2,500    1,207
+   registers         ``mug_regs``      AXI4-Lite slave, registers, crossings         one access at a time        2,500    1,217
    macro wrappers    ``mug_sram_*``    output registers of the six macros                                                 1,030
-   total                                                                                                         60,000   129,405
-   ================  ================  ============================================  ==========================  =======  =================
+   total                                                                                                         60,000   114,548
+   ================  ================  ============================================  ==========================  =======  ========
 
-The cell counts are at L=4. The plan took a 16 by 16 multiply at about 1,150
-cells and a 12 by 12 one at about 700, which gave about 60,000 cells at L=4
-and 53,000 at L=2. The first synthesis, without the stock adder map, builds a
-16 by 16 multiply with its registers from about 1,990 cells and a 12 by 12 one
-from about 1,060, so the block comes to 129,405 cells, 11,409 of them flops. A
-Gram lane is about 4,360 cells, so L=2 would give about 121,000 cells and L=8
-about 147,000. L is chosen from 2, 4 and 8 as the value whose cell count lies
-nearest 50,000, and is fixed with the outline at RTL freeze. Until then it
-stays at 4.
+The plan column is at L=4 and the run 03 column is the synthesis of run 03 at
+L=2. The plan took a 16 by 16 multiply at about 1,150 cells and a 12 by 12 one
+at about 700, which gave about 60,000 cells at L=4 and 53,000 at L=2. The
+first synthesis (run 01), without the stock adder map, built a 16 by 16
+multiply with its registers from about 1,990 cells and a 12 by 12 one from
+about 1,060, and came to 129,405 cells at L=4. A Gram lane was about 4,360
+cells, so L=2 would give about 121,000 cells and L=8 about 147,000. L was set
+to 2, the allowed value whose cell count lies nearest 50,000. Sizes elsewhere
+in this specification are the measured ones. After the timing changes that
+followed, run 03 synthesized 114,548 cells and 20,771 um\ :sup:`2` of area
+with the six macros and their wrappers' registers. Of the cells, 14,305 are
+flops that are replaced by scan flops. The total also counts the clock gates,
+the reset synchronizers and the top-level gates.
 
 Station table
 -------------
@@ -164,6 +168,13 @@ definition, and this section names each rounding point in it.
    ========================  ======  ===========  ==============================================
 
 The letter u marks an unsigned value.
+
+These formats lose accuracy on ill-conditioned groups, and this is a known
+limitation. A group whose Gram matrix, normalized to a unit diagonal, has a
+condition number above about 1,000 can report an SNR far above the
+floating-point value. Over 20,000 random four-user tones the worst error was
+3,377%, and every error above 100% came from a condition number above 1,300.
+The measurement is described in Reference model, section Precision.
 
 Angles and the sine table
 -------------------------
@@ -313,8 +324,9 @@ order (0,1), (0,2), (0,3), (1,2), (1,3), (2,3), (0,0), (1,1), (2,2), (3,3), so
 the Gram words complete one at a time in the order 1, 2, 3, 0.
 
 Each lane forms conj(v\ :sub:`i`) . v\ :sub:`j` for one element exactly from
-three real products. One scaler for each group of four lanes forms the weight
-product, narrows the entry sum and scales it.
+three real products. One scaler for each group of lanes that takes an entry
+(the two lanes at L=2, four lanes otherwise) forms the weight product, narrows
+the entry sum and scales it. At L=2 a tone takes 20 cycles.
 
 .. table:: Gram stages
 
@@ -350,40 +362,84 @@ The latency runs from the read of a tone's first Gram word in cycle t = 0 to
 its ``snr_valid`` in cycle t = 54, for every tone, against a limit of 60. The
 unit reads Gram word k of a tone at t = k and takes its data at t = k + 2.
 
+In the table, a'(i,j), a''(i,j) and a'''(i,j) are entry (i,j) after the Schur
+updates from pivots 0, 1 and 2, f(i,j) is a factor, x(i,j) is an entry of the
+inverse of the unit upper factor, and m\ :sub:`k` is the mantissa of the
+reciprocal of pivot k. A pivot term is the reciprocal of a pivot taken into
+the inverse diagonal. The units are the reciprocal units R0 and R1, the factor
+units A, B and C, the dot units 0 to 5 and the term units 0 and 1. A dot unit
+gives its result two cycles after issue, and a factor or term unit three.
+
 .. table:: Inversion schedule
 
-   ========  ===================================================================
+   ========  ========================================================================
    t         work
-   ========  ===================================================================
-   0 to 3    Gram words 0 to 3 read (diagonal, then the off-diagonal pairs)
-   3         reciprocal of pivot 0 started
-   9         pivot 0 reciprocal ready, factors of row 0 from t = 9 to 13
-   12 to 16  Schur updates from pivot 0, first squared magnitude
-   14        reciprocal of pivot 1 started
-   20        pivot 1 reciprocal ready, factors of row 1, first inverse-diagonal
-             terms
-   23, 24    Schur updates from pivot 1, inverse factors of row 0 begun
-   25        reciprocal of pivot 2 started
-   31        pivot 2 reciprocal ready, factor (2,3)
-   34, 35    last Schur update, remaining inverse factors
-   36        reciprocal of pivot 3 started
-   42, 43    pivot 3 reciprocal ready, last inverse-diagonal terms
-   45 to 47  each user's total into the SNR reciprocal
+   ========  ========================================================================
+   0 to 3    Gram words 0 to 3 read: the diagonal, then (0,1) and (0,2), (0,3) and
+             (1,2), (1,3) and (2,3)
+   2 to 5    words registered into the hold chains, which keep them to t = 19
+   3         reciprocal of pivot 0, a(0,0), started on R0
+   8         operands of f(0,1) selected, with m\ :sub:`0` taken from the next state
+             of R0
+   9         m\ :sub:`0` ready, f(0,1) on factor units A and B
+   11 to 15  operands of the dot units selected, one cycle before each issue below
+   12        f(0,2) on A and B, a'(1,1) on dot 0, a'(1,2) on dots 1 and 2, a'(1,3) on
+             dots 3 and 4
+   13        f(0,3) on A and B
+   14        a'(1,1), which is pivot 1, from the result register of dot 0 into R0
+   15        a'(2,2) on dot 1, a'(2,3) on dots 2 and 3
+   16        a'(3,3) on dot 4, abs(x(0,1))\ :sup:`2` on dot 1
+   20        m\ :sub:`1` ready, f(1,2) on A and B, real part of f(1,3) on factor unit
+             C, abs(x(0,1))\ :sup:`2` x m\ :sub:`1` on term unit 0, pivot term 0 on
+             term unit 1
+   21        imaginary part of f(1,3) on C
+   23        a''(2,2) on dot 0, a''(2,3) on dots 1 and 2, x(0,2) on dots 3 and 4,
+             running sum of user 0
+   24        a''(3,3) on dot 1, partial x(0,3) on dots 2 and 3, abs(x(1,2))\ :sup:`2`
+             on dot 4
+   25        a''(2,2), which is pivot 2, into R0
+   26        abs(x(0,2))\ :sup:`2` on dot 2
+   31        m\ :sub:`2` ready, f(2,3) on A and B, abs(x(0,2))\ :sup:`2` x
+             m\ :sub:`2` on term unit 0
+   34        a'''(3,3) on dot 0, real part of x(1,3) on dot 5, abs(x(1,2))\ :sup:`2`
+             x m\ :sub:`2` on term unit 0, pivot term 1 on term unit 1, running sum
+             of user 0
+   35        imaginary part of x(1,3) on dot 0, x(0,3) on dots 4 and 5
+   36        a'''(3,3), which is pivot 3, into R0, abs(x(2,3))\ :sup:`2` on dot 0
+   37        abs(x(1,3))\ :sup:`2` on dot 5, running sum of user 1
+   38        abs(x(0,3))\ :sup:`2` on dot 5
+   41        pivot term 2 on term unit 1
+   42        m\ :sub:`3` ready, abs(x(0,3))\ :sup:`2` x m\ :sub:`3` on term unit 0,
+             pivot term 3 on term unit 1
+   43        abs(x(2,3))\ :sup:`2` x m\ :sub:`3` on term unit 0,
+             abs(x(1,3))\ :sup:`2` x m\ :sub:`3` on term unit 1
+   45        last running sum of user 0, total of user 3 into R1
+   46        last running sums of users 1 and 2, total of user 0 into R1
+   47        total of user 1 into R1, total of user 2 into R0
    51 to 53  SNRs registered
    54        ``snr_valid``
-   ========  ===================================================================
+   ========  ========================================================================
 
 Each pivot step takes 11 cycles: 6 for the reciprocal, 3 for a factor and 2
 for a Schur update. Because 11 is one more than a multiple of the 5-cycle
-period, the four pivots fall on four different phases of the shared reciprocal
-unit, the factor units and the first dot unit. The unit has 21 multipliers
-(twelve 20 by 20, three 20 by 17, two 27 by 17, two 17 by 17 and two 17 by 8),
-which give 105 multiply slots a tone, and the schedule uses 94 of them: the 90
-real multiplies of a tone (40 in the factorization, 16 for the inverse factors,
-18 for the inverse diagonal and 16 in the eight reciprocals) and four pivot
-terms formed in the term multipliers. About eleven tones are in flight at once.
-A new group is taken right after the last read of the group before, so a group
+period, the four pivots fall on four different phases of R0, of factor units A
+and B and of dot 0. The unit has 21 radix-4 Booth multipliers: twelve 20 by
+20 in the dot units, three 20 by 17 in the factor units, two 27 by 17 in the
+term units, and one 17 by 17 and one 17 by 8 in each reciprocal unit. They
+give 105 multiply slots a tone, and the schedule uses 94 of them: the 90 real
+multiplies of a tone (40 in the factorization, 16 for the inverse factors, 18
+for the inverse diagonal and 16 in the eight reciprocals) and four pivot terms
+formed in the term units. About eleven tones are in flight at once. A new
+group is taken right after the last read of the group before, so a group
 takes 320 cycles of reads.
+
+Every dot, factor and term operation has its operands selected and registered
+in the cycle before it issues, so that the Booth rows and the carry-save tree
+start from a register. An operand that is new in that cycle is taken from the
+input side of its hold or from the next state of the unit that forms it. The
+reciprocal units select in the issue cycle from registered one-hot lines. The
+imaginary part of x(1,3) is the one exception, because dot 0 forms it in cycle
+37, when dot 5 needs it, so it bypasses the operand register of dot 5.
 
 Throughput
 ==========
@@ -396,8 +452,11 @@ adds a few cycles to the 320, for an interval of about 325.
 The workload run of the testbench measures the interval between result headers
 of back-to-back four-user evaluate commands (``group_cycles``) and reads L from
 the capability register (``gram_lanes``). The locked goal is ``group_cycles``
-x ``gram_lanes`` at most 2,600, which is 650 cycles at L=4 and leaves L=8
-without margin.
+x ``gram_lanes`` at most 2,600, which leaves L=8 without margin. At L=2 the
+workload run measures ``group_cycles`` 1280 and ``gram_lanes`` 2, a product of
+2,560. The Gram unit testbench (``tests/unit/mug_gram_tb.sv``) passes at L of
+2, 4 and 8 and measures 1,280, 640 and 320 cycles from one group's done to the
+next.
 
 Backpressure stops work only at a unit's input and never inside a
 fixed-latency pipeline. Ingest and the reconstruction start no access that
@@ -466,18 +525,26 @@ Register fanout
 
 Every datapath register of the rotation, Gram and inversion pipelines drives at
 most 24 loads, counted at every cell input it reaches through buffers and
-inverters, scan inputs included. Every multiplier (``mug_multiplier`` and the
-inversion's own multiply modules) therefore registers its own copy of its
-coefficient and operand, so the reconstruction's cos/sin pair and the tone
-vectors of the Gram unit reach each multiplier through a register of its own.
+inverters, scan inputs included. The reconstruction and the Gram unit
+therefore build every product from small unsigned blocks (``mug_multiplier``),
+6 by 6 in the rotator, 6 by 6 or 6 by 7 in the Gram lanes and 8 by 8 in the
+scaler. A signed operand is made unsigned by inverting its sign bit, and the
+offset correction is formed beside the blocks from its own copy of the
+operands. Every block registers its own copy of its operand bits, so the
+reconstruction's cos/sin pair and the tone vectors of the Gram unit reach each
+block through a register of its own. The inversion's multipliers take their
+operands from the registers loaded a cycle before issue (see Inversion).
 Synthesis keeps the multiplier modules as separate hierarchy, so that the
-copies are not merged. The plan counted 13 loads for a copy of a 12-bit
-operand of an array multiplier (12 partial-product gates and one scan input).
-The first placed netlist shows 32 to 54 loads a copy, because both polarities
-of the scan flop's output are used and synthesis shares and buffers the
-partial-product terms, so a copy serves less than a whole multiplier. The
+copies are not merged.
+
+The plan counted 13 loads for a copy of a 12-bit operand of an array
+multiplier (12 partial-product gates and one scan input). The first placed
+netlist (run 02) showed 32 to 54 loads a copy, because both polarities of the
+scan flop's output are used and synthesis shares and buffers the
+partial-product terms, so a copy served less than a whole multiplier. The
 fanout script lists every register over the limit, control registers
-included.
+included. In run 03 it still counts 207 registers of the three pipelines over
+24, so the limit is not met yet.
 
 Floorplan
 =========
@@ -496,18 +563,19 @@ counting every flop at the size of its scan twin.
 .. table:: Outline
 
    ========================================  ===================  ===================
-   figure                                    plan, L=4            synthesis, L=4
+   figure                                    plan, L=4            run 03, L=2
    ========================================  ===================  ===================
-   standard cells after scan replacement     8,300 um\ :sup:`2`   16,931 um\ :sup:`2`
-   core area at 53%                          26,260 um\ :sup:`2`  42,590 um\ :sup:`2`
-   core                                      187.9 by 139.9 um    239.0 by 178.2 um
-   die                                       192.2 by 144.2 um    243.3 by 182.5 um
+   standard cells after scan replacement     8,300 um\ :sup:`2`   16,310 um\ :sup:`2`
+   core area                                 26,260 um\ :sup:`2`  41,320 um\ :sup:`2`
+   core                                      187.9 by 139.9 um    235.44 by 175.50 um
+   die                                       192.2 by 144.2 um    239.76 by 179.82 um
+   starting utilization                      53%                  53.07%
    ========================================  ===================  ===================
 
-The synthesis column is the floorplan script's result on the latest synthesis
-at L=4 (129,905 cells, 11,410 of them flops). The outline is fixed at RTL
-freeze and then joins the locked limits. Positions below are given at the
-synthesis outline.
+The run 03 column is the floorplan script's result on the synthesis of run 03
+(114,548 cells, 14,305 scan flops), and it gives the current outline. The
+outline is fixed at RTL freeze, which has not been declared yet, and then
+joins the locked limits. Positions below are given at the current outline.
 
 Macros
 ------
@@ -526,10 +594,10 @@ stand at most 25 um apart in every row.
    ``u_angle_ram0``,              west edge, stacked flush with the       2.2 to 18.9       MY, pins east
    ``u_angle_ram1``               south-west corner of the core, ram0
                                   below, 84 um tall
-   ``u_vector_ram0``,             south edge, a 24 um channel centred     92.9 to 150.4     MY and R0, pins
+   ``u_vector_ram0``,             south edge, a 24 um channel centred     91.2 to 148.6     MY and R0, pins
    ``u_vector_ram1``              on the die between them                                   facing the
                                                                                             channel
-   ``u_gram_ram0``,               south edge, flush with the east end     187.7 to 241.2    MY and R0, pins
+   ``u_gram_ram0``,               south edge, flush with the east end     184.2 to 237.6    MY and R0, pins
    ``u_gram_ram1``                of the core, a 20 um channel between                      facing the
                                   them                                                      channel
    =============================  ======================================  ================  ===============
@@ -635,9 +703,8 @@ the flow: chains 0 to 14 on core_clk, balanced in length, and chain 15 on
 fab_clk. No chain mixes clocks, and none ends on the first stage of a
 synchronizer. The chains are ordered after placement. The core flops are cut
 into 15 stripes of equal count from west to east, and each chain runs north up
-its stripe and back south, so that it starts and ends near the scan pins. At
-the first placement the core chains hold 749 or 750 flops and the fab_clk
-chain 162.
+its stripe and back south, so that it starts and ends near the scan pins. In
+run 03 the core chains hold 942 or 943 flops and the fab_clk chain 162.
 ``scan_en`` drives the test enable of every clock gate. Scan
 shift runs at 100 MHz on both clocks, with 3.0 ns input and output budgets on
 the scan ports. The scan ports stand in the RTL with their outputs tied low
@@ -651,6 +718,17 @@ scripts measure the rest: both latencies, from a simulation that times the
 macro pins, register fanout, the SLVT share, starting utilization, skew and
 insertion delay per domain and per gated branch from the corner pin, a scan
 shift through every chain, a four-state reset simulation, and the floorplan
-rules above. The figures in this specification are derived from the plan and
-the cell and macro views, not measured, and those that rest on the typical
-macro views are estimates. Measured figures stand in the run records.
+rules above. Figures in this specification that name a run are measured in
+it. The others are derived from the plan and the cell and macro views, and
+those that rest on the typical macro views are estimates. The run records
+give the measured figures in full.
+
+The latest run, run 03 (commit 0d7a59f), reached detailed placement and was
+timed at SS with ideal clocks and placement parasitics. In the functional
+mode the worst setup slack is -23.5 ps, at the output ``vec_valid``. Its path
+leaves the core reset synchronizer at the south-west corner, reaches the AND
+gate that holds the port low during reset, and then runs on a long wire to the
+east edge. Two inversion endpoints miss by 1.8 ps, and the TNS is -29.9 ps.
+Hold has 6.9 ps to spare, and the shift mode meets setup by 787.5 ps. The
+clock tree, routing, parasitic extraction and hold at the fast corner have not
+been run.
