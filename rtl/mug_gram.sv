@@ -258,18 +258,7 @@ module mug_gram #(
     end
   end
 
-  logic [4:0] cycle_next;
-
-  always_comb begin
-    cycle_next = compute_cycle;
-    if (tone_copied) begin
-      cycle_next = 5'd0;
-    end else if (compute_active && compute_cycle != 5'(TONE_CYCLES - 1)) begin
-      cycle_next = compute_cycle + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!reset_n) begin
       compute_active <= 1'b0;
       compute_cycle <= 5'd0;
@@ -282,6 +271,55 @@ module mug_gram #(
       end else begin
         compute_cycle <= compute_cycle + 5'd1;
       end
+    end
+  end
+
+  // The operand and weight selects are decoded from a second copy of the
+  // tone cycle counter, kept apart in synthesis, to share the fanout of the
+  // counter between two sets of registers. Its active flag is copied once
+  // more for the decodes alone.
+  logic       schedule_active;
+  logic       decode_active;
+  logic [4:0] schedule_cycle;
+  logic       schedule_copied;
+  logic [4:0] cycle_next;
+
+  assign schedule_copied = next_full && (!schedule_active || schedule_cycle == 5'(TONE_CYCLES - 1));
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      schedule_active <= 1'b0;
+      schedule_cycle <= 5'd0;
+    end else if (schedule_copied) begin
+      schedule_active <= 1'b1;
+      schedule_cycle <= 5'd0;
+    end else if (schedule_active) begin
+      if (schedule_cycle == 5'(TONE_CYCLES - 1)) begin
+        schedule_active <= 1'b0;
+      end else begin
+        schedule_cycle <= schedule_cycle + 5'd1;
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decode_active <= 1'b0;
+    end else if (schedule_copied) begin
+      decode_active <= 1'b1;
+    end else if (schedule_active && schedule_cycle == 5'(TONE_CYCLES - 1)) begin
+      decode_active <= 1'b0;
+    end
+  end
+
+  // The selects matter only in a cycle that computes, which either starts a
+  // tone at cycle 0 or follows an active cycle that is not the last. The
+  // decode therefore needs neither the copy condition nor the hold.
+  always_comb begin
+    if (!decode_active || schedule_cycle == 5'(TONE_CYCLES - 1)) begin
+      cycle_next = 5'd0;
+    end else begin
+      cycle_next = schedule_cycle + 5'd1;
     end
   end
 

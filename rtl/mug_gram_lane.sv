@@ -36,16 +36,11 @@ module mug_gram_lane (
 
   for (genvar term = 0; term < 3; term++) begin : g_term
     logic [1:0][1:0][12:0] partial;
-    logic [1:0][5:0]       multiplicand_copy;
-    logic [1:0][6:0]       multiplier_copy;
 
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
         localparam int LOW = 7 * column;
         localparam int WIDTH = 7 - column;
-
-        logic [5:0]       block_multiplicand;
-        logic [WIDTH-1:0] block_multiplier;
 
         mug_multiplier #(
           .A_WIDTH (6),
@@ -54,29 +49,29 @@ module mug_gram_lane (
           .clk     (clk),
           .a       (multiplicand[term][6 * row +: 6]),
           .b       (multiplier[term][LOW +: WIDTH]),
-          .partial (partial[row][column][6 + WIDTH - 1:0]),
-          .a_copy  (block_multiplicand),
-          .b_copy  (block_multiplier)
+          .partial (partial[row][column][6 + WIDTH - 1:0])
         );
 
         if (column == 1) begin : g_narrow
           assign partial[row][column][12] = 1'b0;
         end
-        if (column == 0) begin : g_multiplicand_copy
-          assign multiplicand_copy[row] = block_multiplicand;
-        end
-        if (row == 0) begin : g_multiplier_copy
-          assign multiplier_copy[column] = 7'(block_multiplier);
-        end
       end
     end
 
     // The offset correction is formed beside the blocks, so that the sum
-    // after them adds four terms and not seven.
+    // after them adds four terms and not seven. It takes its own copy of the
+    // operands, to keep the block copies at the fanout of their blocks.
+    logic [11:0]        multiplicand_copy;
+    logic [12:0]        multiplier_copy;
     logic signed [14:0] correction;
 
     always_ff @(posedge clk) begin
-      correction <= 15'sd4096 - (15'(multiplicand_copy) << 1) - 15'({multiplier_copy[1][5:0], multiplier_copy[0]});
+      multiplicand_copy <= multiplicand[term];
+      multiplier_copy <= multiplier[term];
+    end
+
+    always_ff @(posedge clk) begin
+      correction <= 15'sd4096 - (15'(multiplicand_copy) << 1) - 15'(multiplier_copy);
     end
 
     always_ff @(posedge clk) begin

@@ -21,9 +21,6 @@ module mug_gram_scale #(
 
   for (genvar row = 0; row < 2; row++) begin : g_weight_row
     for (genvar column = 0; column < 2; column++) begin : g_weight_column
-      logic [7:0] first_copy;
-      logic [7:0] second_copy;
-
       mug_multiplier #(
         .A_WIDTH (8),
         .B_WIDTH (8)
@@ -31,9 +28,7 @@ module mug_gram_scale #(
         .clk     (clk),
         .a       (weight_first[8 * row +: 8]),
         .b       (weight_second[8 * column +: 8]),
-        .partial (weight_partial[row][column]),
-        .a_copy  (first_copy),
-        .b_copy  (second_copy)
+        .partial (weight_partial[row][column])
       );
     end
   end
@@ -73,27 +68,38 @@ module mug_gram_scale #(
   logic signed [26:0] total_im;
   logic signed [26:0] sum_re;
   logic signed [26:0] sum_im;
+  logic signed [26:0] previous_re;
+  logic signed [26:0] previous_im;
 
-  // The accumulate flag steers 54 bits, so it is registered here once for
-  // each half of each sum. The copies are kept apart in synthesis.
-  logic [1:0] accumulate_re;
-  logic [1:0] accumulate_im;
+  // The accumulate flag gates each sum bit on its way into the adder, and
+  // synthesis folds that gate into the adder cells, three to five loads a bit.
+  // It is registered once for each three bits of each sum, the copies kept
+  // apart in synthesis.
+  localparam int SLICE = 3;
+  localparam int SLICES = (27 + SLICE - 1) / SLICE;
 
-  for (genvar half = 0; half < 2; half++) begin : g_accumulate
+  logic [SLICES-1:0] accumulate_re;
+  logic [SLICES-1:0] accumulate_im;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_accumulate
+    localparam int LOW = SLICE * slice;
+    localparam int WIDTH = (27 - LOW < SLICE) ? 27 - LOW : SLICE;
+
     (* keep *) always_ff @(posedge clk) begin
-      accumulate_re[half] <= accumulate_early;
+      accumulate_re[slice] <= accumulate_early;
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      accumulate_im[half] <= accumulate_early;
+      accumulate_im[slice] <= accumulate_early;
     end
+
+    assign previous_re[LOW +: WIDTH] = accumulate_re[slice] ? sum_re[LOW +: WIDTH] : WIDTH'(0);
+    assign previous_im[LOW +: WIDTH] = accumulate_im[slice] ? sum_im[LOW +: WIDTH] : WIDTH'(0);
   end
 
   always_comb begin
-    total_re[13:0] = accumulate_re[0] ? sum_re[13:0] : 14'd0;
-    total_re[26:14] = accumulate_re[1] ? sum_re[26:14] : 13'd0;
-    total_im[13:0] = accumulate_im[0] ? sum_im[13:0] : 14'd0;
-    total_im[26:14] = accumulate_im[1] ? sum_im[26:14] : 13'd0;
+    total_re = previous_re;
+    total_im = previous_im;
     for (int pair = 0; pair < PAIRS; pair++) begin
       total_re = total_re + 27'(pair_re[pair]);
       total_im = total_im + 27'(pair_im[pair]);
@@ -143,9 +149,6 @@ module mug_gram_scale #(
 
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
-        logic [7:0] narrow_copy;
-        logic [7:0] weight_copy;
-
         mug_multiplier #(
           .A_WIDTH (8),
           .B_WIDTH (8)
@@ -153,28 +156,28 @@ module mug_gram_scale #(
           .clk     (clk),
           .a       (narrow_offset[part][8 * row +: 8]),
           .b       (weight_delayed[8 * column +: 8]),
-          .partial (partial[row][column]),
-          .a_copy  (narrow_copy),
-          .b_copy  (weight_copy)
+          .partial (partial[row][column])
         );
       end
     end
 
-    // The offset correction and the rounding constant are formed beside the
-    // blocks, so that the sum after them adds four terms and not six. A
-    // negative entry rounds with 16383 and any other with 16384.
+    // The offset correction is formed beside the blocks, so that the sum
+    // after them adds four terms and not six. A negative entry rounds with
+    // 16383 and any other with 16384. Only the sign is registered, because
+    // the fourteen equal bits of a registered constant would be merged into
+    // one flop with a high fanout.
     logic signed [17:0] correction_high;
-    logic [14:0]        correction_low;
+    logic               round_up;
 
     always_ff @(posedge clk) begin
       correction_high <= -18'(weight_delay[2]);
-      correction_low <= positive[part] ? 15'd16384 : 15'd16383;
+      round_up <= positive[part];
     end
 
     logic signed [33:0] full;
 
     assign full = 34'({partial[1][1], partial[0][0]}) + (34'(partial[0][1]) << 8) + (34'(partial[1][0]) << 8)
-                + {{1{correction_high[17]}}, correction_high, correction_low};
+                + {{1{correction_high[17]}}, correction_high, 15'd16383} + 34'(round_up);
 
     always_ff @(posedge clk) begin
       scaled[part] <= full[30:15];

@@ -5,15 +5,15 @@ module mug_multiplier #(
   input  logic                         clk,
   input  logic [A_WIDTH-1:0]           a,
   input  logic [B_WIDTH-1:0]           b,
-  output logic [A_WIDTH+B_WIDTH-1:0]   partial,
-  output logic [A_WIDTH-1:0]           a_copy,
-  output logic [B_WIDTH-1:0]           b_copy
+  output logic [A_WIDTH+B_WIDTH-1:0]   partial
 );
 
   // One block of a larger product, unsigned. Every block keeps its own copy
   // of its operand bits, so that an operand bit reaches the partial-product
-  // gates of this block alone and its register fanout stays low. The copies
-  // are also given out for the caller's offset correction.
+  // gates of this block alone and its register fanout stays low.
+  logic [A_WIDTH-1:0] a_copy;
+  logic [B_WIDTH-1:0] b_copy;
+
   always_ff @(posedge clk) begin
     a_copy <= a;
     b_copy <= b;

@@ -389,20 +389,27 @@ module mug_recon (
   logic [15:0] write_weight;
   logic [83:0] write_elements;
 
-  always_ff @(posedge clk) begin
+  // The bank and the busy term take copies of their own, because the
+  // vector port spends most of the write register's fanout. The enable and
+  // its busy copy are kept apart in synthesis.
+  logic write_bank;
+  logic write_busy;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!reset_n) begin
       vector_wr_en <= 1'b0;
-      done <= 1'b0;
     end else begin
       vector_wr_en <= c_valid & c_final;
-      done <= c_valid & c_final & (c_tone == 6'd63);
     end
   end
 
-  // The bank and the busy term take copies of their own, because the
-  // vector port spends most of the write register's fanout.
-  logic write_bank;
-  logic write_busy;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= c_valid & c_final & (c_tone == 6'd63);
+    end
+  end
 
   (* keep *) always_ff @(posedge clk) begin
     write_bank <= c_tone[0];

@@ -25,14 +25,9 @@ module mug_recon_rotator (
 
   for (genvar coefficient = 0; coefficient < 2; coefficient++) begin : g_coefficient
     logic [1:0][1:0][11:0] partial;
-    logic [1:0][5:0]       operand_copy;
-    logic [1:0][5:0]       coefficient_copy;
 
     for (genvar row = 0; row < 2; row++) begin : g_row
       for (genvar column = 0; column < 2; column++) begin : g_column
-        logic [5:0] block_operand;
-        logic [5:0] block_coefficient;
-
         mug_multiplier #(
           .A_WIDTH (6),
           .B_WIDTH (6)
@@ -40,39 +35,43 @@ module mug_recon_rotator (
           .clk     (clk),
           .a       (operand_offset[6 * row +: 6]),
           .b       (coefficient_offset[coefficient][6 * column +: 6]),
-          .partial (partial[row][column]),
-          .a_copy  (block_operand),
-          .b_copy  (block_coefficient)
+          .partial (partial[row][column])
         );
-
-        if (column == 0) begin : g_operand_copy
-          assign operand_copy[row] = block_operand;
-        end
-        if (row == 0) begin : g_coefficient_copy
-          assign coefficient_copy[column] = block_coefficient;
-        end
       end
     end
 
-    // The offset correction and the rounding constant are formed beside the
-    // blocks, so that the sum after them adds four terms and not seven. A
-    // negative product rounds with 511 and any other with 512.
+    // The offset correction is formed beside the blocks, so that the sum
+    // after them adds four terms and not seven. A negative product rounds
+    // with 511 and any other with 512. Only the sign is registered, because
+    // the nine equal bits of a registered constant would be merged into one
+    // flop with a high fanout. The correction takes its own copy of both
+    // operands, to keep the block copies at the fanout of their blocks.
+    logic [11:0]        operand_copy;
+    logic [11:0]        coefficient_copy;
     logic signed [13:0] correction_high;
-    logic [9:0]         correction_low;
+    logic               round_up;
     logic               positive;
 
-    assign positive = !(operand_copy[1][5] ^ coefficient_copy[1][5]);
+    (* keep *) always_ff @(posedge clk) begin
+      operand_copy <= operand_offset;
+    end
+
+    always_ff @(posedge clk) begin
+      coefficient_copy <= coefficient_offset[coefficient];
+    end
+
+    assign positive = !(operand_copy[11] ^ coefficient_copy[11]);
 
     always_ff @(posedge clk) begin
       correction_high <= 14'sd2048 - 14'(operand_copy) - 14'(coefficient_copy);
-      correction_low <= positive ? 10'd512 : 10'd511;
+      round_up <= positive;
     end
 
     // exact product plus the rounding constant
     logic signed [25:0] product;
 
     assign product = 26'({partial[1][1], partial[0][0]}) + (26'(partial[0][1]) << 6) + (26'(partial[1][0]) << 6)
-                   + {correction_high[13], correction_high, 1'b0, correction_low};
+                   + {correction_high[13], correction_high, 11'd511} + 26'(round_up);
 
     // Only the product of -2048 and -1024 leaves the twelve bits after the
     // shift, but every case is saturated.

@@ -68,22 +68,13 @@ module mug_vec_port (
   assign vector_ram1_we = write_bank1;
   assign vector_ram_wdata = recon_wr_data;
 
+  // The address is a one-hot AND-OR of the three requesters, since the
+  // grants already exclude each other. The write enable and bank then reach
+  // the per-macro selects and grants alone and not every address bit, to
+  // hold down the fanout of the reconstruction registers that drive them.
   always_comb begin
-    if (write_bank0) begin
-      vector_ram0_addr = recon_wr_addr;
-    end else if (gram_bank0) begin
-      vector_ram0_addr = gram_rd_addr;
-    end else begin
-      vector_ram0_addr = readout_rd_addr;
-    end
-
-    if (write_bank1) begin
-      vector_ram1_addr = recon_wr_addr;
-    end else if (gram_bank1) begin
-      vector_ram1_addr = gram_rd_addr;
-    end else begin
-      vector_ram1_addr = readout_rd_addr;
-    end
+    vector_ram0_addr = ({8{write_bank0}} & recon_wr_addr) | ({8{gram_bank0}} & gram_rd_addr) | ({8{readout_bank0}} & readout_rd_addr);
+    vector_ram1_addr = ({8{write_bank1}} & recon_wr_addr) | ({8{gram_bank1}} & gram_rd_addr) | ({8{readout_bank1}} & readout_rd_addr);
   end
 
   // read data return, two cycles behind the grant
