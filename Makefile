@@ -26,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all check synth floorplan place placed timing flow-ci flow-check picture clean FORCE
+.PHONY: all check synth floorplan place placed timing flow-ci flow-check latency picture clean FORCE
 all: timing flow-check
 
 # the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
@@ -113,6 +113,10 @@ flow-ci: $(BUILD)/reports/gate.done
 flow-check: flow-ci $(BUILD)/detail.odb
 	@ODB=$(BUILD)/detail.odb $(call SCRIPT,vt_share)
 	@ODB=$(BUILD)/detail.odb $(call SCRIPT,fanout)
+
+# both pipeline latencies, timed at the macro pins in an RTL simulation
+latency:
+	bash scripts/latency.sh
 
 picture: $(BUILD)/detail.odb
 	@mkdir -p doc $(BUILD)/reports
