@@ -37,6 +37,7 @@ signoff run signoff/mug.toml --only lock,design,bench,coverage,mutants --out "$o
 function_pid=$!
 
 step model python3 -m pytest -q tests/model
+step latency bash scripts/latency.sh
 step flow make place flow-ci THREADS="$threads"
 step early signoff run signoff/mug.toml --early build/flow/stitch.odb --out "$out/signoff_early" -j 4
 
