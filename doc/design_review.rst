@@ -50,8 +50,9 @@ Findings on the plan
        every block and every inversion multiplier registers its own copy of
        its operands. Fanout is counted through buffers and inverters, scan
        inputs included.
-     - Open. The fanout script on the placed netlist of run 03 counts 207
-       registers of the three pipelines over 24.
+     - Met at placement. The fanout script on the placed netlist of run 04
+       finds no register of the three pipelines over 24 (worst 23 of 12,373).
+       The final netlist is not built yet.
    * - R4
      - The core reset falls during tone beat 30 while a registered
        ``fb_ready`` is still high, so the beat enters logic in reset and beat

@@ -98,8 +98,8 @@ beside the AXI4-Lite pins. There are 16 chains: chains 0 to 14 shift on
 ``scan_en`` opens every clock gate. The chains are built from SDFH flops,
 which have an inverting output, so the test patterns must follow the inversion
 along each chain. The reset synchronizer flops are not on any chain. At the
-latest placement (run 03) the core chains hold 942 or 943 flops and the
-fab_clk chain 162, so a full load takes 943 shift cycles, 9.43 us at 100 MHz.
+latest placement (run 04) the core chains hold 1,007 flops and the fab_clk
+chain 162, so a full load takes 1,007 shift cycles, 10.07 us at 100 MHz.
 The final lengths are fixed at stitching and delivered with the netlist.
 
 Views

@@ -543,8 +543,9 @@ netlist (run 02) showed 32 to 54 loads a copy, because both polarities of the
 scan flop's output are used and synthesis shares and buffers the
 partial-product terms, so a copy served less than a whole multiplier. The
 fanout script lists every register over the limit, control registers
-included. In run 03 it still counts 207 registers of the three pipelines over
-24, so the limit is not met yet.
+included. Run 03 still counted 207 registers of the three pipelines over 24.
+After every remaining register was copied once per group of loads, run 04
+counted none over 24, the worst at 23 of 12,373.
 
 Floorplan
 =========
@@ -704,7 +705,7 @@ fab_clk. No chain mixes clocks, and none ends on the first stage of a
 synchronizer. The chains are ordered after placement. The core flops are cut
 into 15 stripes of equal count from west to east, and each chain runs north up
 its stripe and back south, so that it starts and ends near the scan pins. In
-run 03 the core chains hold 942 or 943 flops and the fab_clk chain 162.
+run 04 the core chains hold 1,007 flops and the fab_clk chain 162.
 ``scan_en`` drives the test enable of every clock gate. Scan
 shift runs at 100 MHz on both clocks, with 3.0 ns input and output budgets on
 the scan ports. The scan ports stand in the RTL with their outputs tied low
@@ -723,12 +724,14 @@ it. The others are derived from the plan and the cell and macro views, and
 those that rest on the typical macro views are estimates. The run records
 give the measured figures in full.
 
-The latest run, run 03 (commit 0d7a59f), reached detailed placement and was
-timed at SS with ideal clocks and placement parasitics. In the functional
-mode the worst setup slack is -23.5 ps, at the output ``vec_valid``. Its path
-leaves the core reset synchronizer at the south-west corner, reaches the AND
-gate that holds the port low during reset, and then runs on a long wire to the
-east edge. Two inversion endpoints miss by 1.8 ps, and the TNS is -29.9 ps.
-Hold has 6.9 ps to spare, and the shift mode meets setup by 787.5 ps. The
-clock tree, routing, parasitic extraction and hold at the fast corner have not
-been run.
+The latest run, run 04 (commit fb84c64), reached detailed placement and was
+timed at SS with ideal clocks and placement parasitics. Every internal path
+meets timing. In the functional mode the worst setup slack is -47.1 ps, at the
+output ``vec_valid``. Its path leaves the core reset synchronizer at the
+south-west corner, reaches the AND gate that holds the port low during reset,
+and then runs on a long wire to the east edge. The other misses are the load
+enables of the readout output register behind ``vec_ready`` (-9.6 ps), and the
+TNS is -99.3 ps. Hold has 9.1 ps to spare, and the shift mode meets setup by
+788.8 ps. The run 04 synthesis has 117,235 cells and gives a die of 243.00 by
+182.25 um at 52.93% starting utilization. The clock tree, routing, parasitic
+extraction and hold at the fast corner have not been run.
