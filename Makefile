@@ -26,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all check synth floorplan place placed timing flow-ci flow-check latency picture clean FORCE
+.PHONY: all check synth floorplan place placed cts timing flow-ci flow-check latency picture clean FORCE
 all: timing flow-check
 
 # the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
@@ -37,6 +37,7 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/reports/gate.done
 placed: $(BUILD)/detail.odb
+cts: $(BUILD)/reports/clock.done
 timing: $(BUILD)/reports/timing.done
 
 # content stamps
@@ -76,7 +77,7 @@ endef
 define stage
 $(eval $(call stamp,$(1),flow/$(1).tcl flow/load.tcl $(2)))
 $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).md5
-	$$(call openroad,,flow/$(1).tcl,$(1))
+	$$(call openroad,$(3),flow/$(1).tcl,$(1))
 endef
 
 $(eval $(call stage,floorplan,$(BUILD)/1_synth.v flow/checks.tcl))
@@ -86,6 +87,8 @@ $(eval $(call stage,global_place,$(BUILD)/pdn.odb $(SDC)))
 $(eval $(call stage,stitch,$(BUILD)/global_place.odb))
 $(eval $(call stage,repair,$(BUILD)/stitch.odb $(SDC)))
 $(eval $(call stage,detail,$(BUILD)/repair.odb flow/checks.tcl))
+# The tree stage repairs hold at the fast corner as well, and its report judges both.
+$(eval $(call stage,cts,$(BUILD)/detail.odb $(SDC),CORNERS="slow fast"))
 
 # checks through global placement, in each mode
 $(eval $(call stamp,gate,flow/gate.tcl flow/checks.tcl flow/load.tcl $(BUILD)/stitch.odb $(SDC)))
@@ -117,6 +120,13 @@ flow-check: flow-ci $(BUILD)/detail.odb
 # both pipeline latencies, timed at the macro pins in an RTL simulation
 latency:
 	bash scripts/latency.sh
+
+# skew and insertion per domain and per gated branch
+$(eval $(call stamp,clock,scripts/clock_report.tcl flow/load.tcl $(BUILD)/cts.odb $(SDC)))
+$(BUILD)/reports/clock.done: $(BUILD)/stamps/clock.md5
+	@mkdir -p $(BUILD)/logs
+	@ODB=$(BUILD)/cts.odb CORNERS="slow fast" $(call SCRIPT,clock_report)
+	touch $@
 
 picture: $(BUILD)/detail.odb
 	@mkdir -p doc $(BUILD)/reports

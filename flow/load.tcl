@@ -2,15 +2,25 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set root $::env(MUG_ROOT)
 
-# slow corner libraries
-suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]
-    }
+# libraries
+# The slow corner alone, unless a stage names both (CORNERS = "slow fast") to repair hold at the fast corner too.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+suppress_message STA 1212
+foreach corner $corners {
+    set process [dict get {slow SS fast FF} $corner]
+    set which [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            # The kit links the old name of its FF view of the RVT simple cells to a newer file, so the pattern can match the same view twice.
+            read_liberty {*}$which [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
+        }
+    }
+    read_liberty {*}$which $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty {*}$which $platform/lib/NLDM/fakeram_256x128.lib
+}
 
 # Every object that a constraint names must exist. OpenSTA only warns about a pattern that matches nothing, so these wrappers stop the stage instead.
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {

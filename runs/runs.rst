@@ -11,6 +11,8 @@ run  commit     lanes     stage reached     WNS (ps)   TNS (ps)     hold (ps)  o
 02   (tree)     4         detailed place    -128.8     -133,980     +7.3       --        --     21,813        ``r02-first-placement.rst``
 03   0d7a59f    2         detailed place    -23.5      -29.9        +6.9       --        --     22,440        ``r03-placed-timing.rst``
 04   fb84c64    2         detailed place    -47.1      -99.3        +9.1       --        --     23,028        ``r04-fanout-met.rst``
+05   0d7a59f    2         clock tree        -59.8      --           -128.5     --        --     --            ``r05-first-clock-tree.rst``
 ===  =========  ========  ================  =========  ===========  =========  ========  =====  ============  ===========================
 
-Runs 01 and 02 were made from the working tree between commits, so they name no commit.
+Runs 01 and 02 were made from the working tree between commits, so they name no commit. Run 05 was
+stopped before repair, and its hold figure is the worst of SS and FF.
