@@ -99,8 +99,10 @@ Findings on the plan
      - The tree is balanced through the clock gates by cloning them at leaf
        clusters or by padding the shallow branches, and skew is reported for
        each gated branch.
-     - Planned: a clock tree run, with skew and insertion for each domain
-       and gated branch. No clock tree has been built yet.
+     - Open. The clock report script gives skew and insertion for each
+       domain and gated branch. On the first tree (run 05, stopped before
+       repair) the gated branches span 321 to 376 ps at SS after padding,
+       and the domain skew is 86.8 ps.
    * - R9
      - The macros need 50 ps of hold on every input and a scan flop's
        clock-to-output at FF is 28 to 35 ps, so each macro input misses hold by
@@ -108,8 +110,10 @@ Findings on the plan
      - medium
      - The macros are clocked about 50 ps early from a tap above the leaves,
        paid for by the read path's slack.
-     - Planned: hold at FF on every macro input after the clock tree. No
-       clock tree has been built yet.
+     - Open. On the first tree (run 05) the macro taps loaded leaf nets and
+       the macros were clocked up to 105 ps late, so hold at FF missed by
+       128.5 ps at a macro input before repair. Each macro is to get its own
+       buffer from a level above the leaves.
    * - R10
      - Two stacked 42 um angle macros are 84 um tall, more than half the die
        height, and the scan pins planned below them had no room.
