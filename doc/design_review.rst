@@ -2,10 +2,9 @@
 Uttoxeter-MUG design review
 ===============================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below is a failing case worked through
-the plan, and the plan was changed for every one. The revised plan was then
-reviewed a second time in the same way, and its three cases are listed as S1
+Each finding below is a failing case worked through the plan against the
+requirements alone, before design work, and the plan was changed for every
+one. A second review of the revised plan gave three more cases, listed as S1
 to S3.
 
 Findings on the plan
