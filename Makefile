@@ -62,12 +62,12 @@ $(BUILD)/stamps/period: constraints/func.sdc
 	@sed -nE 's/.*-period ([0-9.]+).*/\1/p' $< | head -n 1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(eval $(call stamp,synth,$(sort $(RTL)) flow/config.mk $(BUILD)/stamps/period $(wildcard $(DESIGN))))
+$(eval $(call stamp,synth,$(sort $(RTL)) flow/config.mk flow/register_names.tcl flow/flop_names.tcl $(BUILD)/stamps/period $(wildcard $(DESIGN))))
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.md5
 	rm -rf $(BUILD_DIR)/orfs
 	@mkdir -p $(BUILD)/logs
 	time $(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tail -n 40 > $(BUILD)/logs/synth.log
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	NETLIST_IN=$(ORFS_RESULTS)/1_2_yosys.v NETLIST_OUT=$@ DESIGN_NAME=mug yosys -q -l $(BUILD)/logs/flop_names.log -c flow/flop_names.tcl
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
 
 # openroad run: the whole output goes to a log, and the stage's own summary lines or the error to the terminal

@@ -19,3 +19,6 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 # The stock adder map and ABC's own pass leave multiply and round stages far slower than the clock.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+
+# Register arrays are split by element and every flop keeps its RTL name, for the equivalence check.
+export SYNTH_CANONICALIZE_TCL = $(MUG_ROOT)/flow/register_names.tcl

@@ -32,24 +32,15 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core is a whole number of 0.27 um rows high and a multiple of 0.108 um wide, so that rows, sites and M1 tracks line up.
-# With a 2.16 um margin round it, the die comes within one site of 4:3.
-set utilization 0.53
+# The RTL freeze fixed the die at 243.00 x 182.25 um (specification, section Floorplan), the 4:3 outline that 53%
+# starting utilization gave at the freeze. It is taken as given here, so that later changes to synthesis move the
+# utilization, which the floorplan check holds to 53 +/- 0.5%, and not the outline. The core is 659 rows of 0.27 um
+# high and 2,210 sites of 0.108 um wide, inside a 2.16 um margin, so that rows, sites and M1 tracks line up.
 set margin 2.16
-set core_needed [expr {($cell_area + $macro_area) / $utilization}]
-set best {}
-for {set rows 300} {$rows < 1500} {incr rows} {
-    set core_height [expr {0.27 * $rows}]
-    set die_height [expr {$core_height + 2 * $margin}]
-    set core_width [expr {0.108 * round((4.0 * $die_height / 3.0 - 2 * $margin) / 0.108)}]
-    set error [expr {abs($core_width * $core_height - $core_needed)}]
-    if {![llength $best] || $error < [lindex $best 0]} {
-        set best [list $error $core_width $core_height]
-    }
-}
-lassign $best error core_width core_height
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [format %.3f [expr {2210 * 0.108}]]
+set core_height [format %.3f [expr {659 * 0.27}]]
+set die_width [format %.3f [expr {$core_width + 2 * $margin}]]
+set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

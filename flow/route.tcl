@@ -49,8 +49,10 @@ foreach corner $corners {
 
 # repair on global-route parasitics
 # Setup at the slow corner and hold at both are repaired again on the routed estimate, and the cells that moved are
-# routed again. The detailed router does not change timing much after this.
-repair_design
+# routed again. The detailed router does not change timing much after this. The fanout limit and slew margin are
+# those of the repair stage (flow/repair.tcl).
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -49,7 +49,8 @@ step scan_shift env ODB=$flow/final.odb OUT=$out/scan_shift THREADS="$threads" b
 step reset_x env NETLIST=$flow/final.v OUT=$out/reset_x bash scripts/reset_x.sh
 
 # sign-off
-step signoff signoff run signoff/mug.toml -j "$threads"
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, after a change that moves the figures.
+step signoff signoff run signoff/mug.toml -j "$threads" ${SIGNOFF_ARGS:-}
 grep -E "^(PASS|FAIL|OPEN|N/A|figures|SIGNOFF)" "$out/signoff.log"
 
 echo "${#passed[@]} passed: ${passed[*]:-none}"
