@@ -101,8 +101,12 @@ $(eval $(call stage,hold,$(BUILD)/cts.odb $(SDC),CORNERS="slow fast"))
 # Global route reports setup and hold at both corners. Detailed route and fill need no timing.
 $(eval $(call stage,route,$(BUILD)/hold.odb $(SDC),CORNERS="slow fast"))
 $(eval $(call stage,droute,$(BUILD)/route.odb))
-# The ECO stage repairs what the extracted timing still misses and routes the touched nets again.
-$(eval $(call stage,eco,$(BUILD)/droute.odb $(SDC),CORNERS="slow fast"))
+# The ECO stage extracts the routed database in a session of its own, then swaps cells on the last setup and slew
+# misses to their SLVT twins, which moves no wire.
+$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/load.tcl $(BUILD)/droute.odb $(SDC)))
+$(BUILD)/eco.odb: $(BUILD)/stamps/eco.md5
+	$(call openroad,,flow/extract.tcl,extract)
+	$(call openroad,CORNERS="slow fast",flow/eco.tcl,eco)
 $(eval $(call stage,final,$(BUILD)/eco.odb flow/checks.tcl))
 
 # the final stage writes its DEF and netlists beside the database
