@@ -56,6 +56,16 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# The nets that repair_design makes when it splits a net by fanout are not globally routed while it runs. On run 09
+# the scan enable of the inversion unit's clock-gate clones, split into 32-load nets each driven by a BUFx2, was left
+# at 306 to 342 ps of slew on placement parasitics and 357 ps extracted. A second pass, once the new nets have
+# global routes, repairs them.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 0
 global_route -start_incremental
@@ -68,6 +78,8 @@ foreach corner $corners {
         [sta::worst_slack -max {*}$which] [sta::worst_slack -min {*}$which]]
 }
 report_tns -digits 1
+tee -quiet -variable slew_report {report_check_types -max_slew -max_capacitance -violators}
+puts "electrical: [regexp -all -line {\(VIOLATED\)$} $slew_report] pins over the slew or capacitance limit on global-route parasitics"
 
 # antennas
 repair_antennas -iterations 5
