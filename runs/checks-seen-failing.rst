@@ -42,6 +42,8 @@ scripts/clock_report.tcl        the clock tree of run 06 before repair         `
 scripts/check_floorplan.tcl     the angle buffers two rows (0.54 um) apart,    ``139 macro pins off their layer's tracks``
                                 the stitched database of the build at commit   (every signal pin of the upper buffer), exit 1
                                 badd9e2, whose detailed route stopped on them
+scripts/clock_report.tcl        run 10's final database with no ``SPEF``       ``clock report: a routed database needs
+                                given                                          SPEF``, exit 1
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.

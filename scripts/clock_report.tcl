@@ -8,7 +8,9 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# A routed database is extracted, one before routing estimated from placement.
+# A routed database takes the ECO stage's extraction (SPEF, from flow/extract.tcl), one before routing is estimated
+# from placement. Extraction here, after read_mode has set the platform's per-micron estimates on the routing layers,
+# read run 09's setup 18 ps worse than sign-off.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -17,8 +19,13 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    puts "parasitics: extracted from the routed wires"
+    if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+        error "clock report: a routed database needs SPEF, the extraction of its routed wires"
+    }
+    foreach corner $corners {
+        read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env(SPEF)
+    }
+    puts "parasitics: read from $::env(SPEF)"
 } else {
     estimate_parasitics -placement
     puts "parasitics: estimated from placement"
