@@ -49,9 +49,13 @@ Findings on the plan
        every block and every inversion multiplier registers its own copy of
        its operands. Fanout is counted through buffers and inverters, scan
        inputs included.
-     - Met at placement. The fanout script on the placed netlist of run 04
-       finds no register of the three pipelines over 24 (worst 23 of 12,373).
-       The final netlist is not built yet.
+     - Open. The fanout script on the placed netlist of run 04 found no
+       register of the three pipelines over 24 (worst 23 of 12,373), and on
+       run 07's final netlist the same. Since synthesis keeps every flop's
+       RTL name (runs 08 to 10), three registers exceed it on the final
+       netlist: u_inv/g_dot[4].u_dot/square_stage with 37 loads,
+       u_gram/done and u_inv/u_user_recip/scale_right[2] with 25 each. The
+       cause is not found yet.
    * - R4
      - The core reset falls during tone beat 30 while a registered
        ``fb_ready`` is still high, so the beat enters logic in reset and beat

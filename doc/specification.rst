@@ -558,8 +558,11 @@ standard cells and macros over the core. The macros take
 4 x 702.2 + 2 x 1,404.5 = 5,618 um\ :sup:`2` (16.72 by 42.0 um and 16.72 by
 84.0 um). The core is a whole number of 0.27 um rows high and a multiple of
 0.108 um wide, with a 2.16 um margin round it, and the die is 4:3 to within
-one site. The floorplan script computes the outline from the synthesized area,
-counting every flop at the size of its scan twin.
+one site. The outline was computed from the synthesized area at the RTL freeze,
+counting every flop at the size of its scan twin. Since then the floorplan
+script builds this outline as given, and a change in synthesis moves the
+starting utilization instead, which the floorplan check holds to 53% within
+0.5 points.
 
 .. table:: Outline
 
@@ -578,6 +581,9 @@ The RTL is frozen at commit fb84c64, whose synthesis (run 06, 15,269 scan
 flops) gives the right-hand column. Its die of 243.00 by 182.25 um is the
 outline for the locked limits. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is recorded in the runs table.
+Synthesis that keeps every flop's RTL name (from commit 01396a6; runs 08 to
+10) changes no RTL and gives 16,948.0 um\ :sup:`2` of standard cells after
+scan replacement, 53.14% of the same core.
 Positions below are given at this outline.
 
 Macros
@@ -738,10 +744,11 @@ it. The others are derived from the plan and the cell and macro views, and
 those that rest on the typical macro views are estimates. The run records
 give the measured figures in full.
 
-The latest full run, run 07, rebuilt the frozen RTL from a clean checkout
-with ``make signoff`` and ran the whole ``signoff run``. Its tree has 48.9 ps
-of skew and 334.1 ps of insertion at SS, with the macros clocked 36.3 to 46.5
-ps ahead of their registers. Sign-off misses setup by 0.9 ps at six enables
-of the control unit's gate clones, and hold is met at every corner. The static
-drop is 1.18% on VDD and 0.92% on VSS. The run records give the sign-off
-figures and every miss.
+The latest full run, run 10, rebuilt run 09's clean-checkout build from
+global routing on with ``make signoff`` and ran the whole ``signoff run``,
+which passed every check. Its tree has 58.5 ps of skew and 321.4 ps of
+insertion at SS, with the macros clocked 29.5 to 46.2 ps ahead of their
+registers. Setup is met by 3.3 ps at SS and hold by 8.8 ps at FF. The static
+drop is 1.18% on VDD and 0.92% on VSS. Three datapath registers exceed the
+register fanout limit of 24 (37, 25 and 25 loads). The run records give the
+sign-off figures and every miss.

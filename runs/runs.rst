@@ -16,6 +16,8 @@ run  commit     lanes     stage reached     WNS (ps)   TNS (ps)     hold (ps)  o
 07   6fed24e    2         GDS, sign-off     -0.9       -3.1         +7.2       0         28,923   24,103        ``r07-clean-checkout.rst``
 07b  142f021    2         GDS, layout       --         --           --         --        0        24,103        ``r07-clean-checkout.rst``
 08   2866d51    2         GDS, sign-off     +2.6       0            +5.3       0         0        24,271        ``r08-register-names.rst``
+09   00f2b11    2         GDS, sign-off     +5.0       0            +8.2       0         0        24,501        ``r09-full-signoff.rst``
+10   de6983d    2         GDS, sign-off     +3.3       0            +8.8       0         0        24,511        ``r10-signoff-pass.rst``
 ===  =========  ========  ================  =========  ===========  =========  ========  =======  ============  ===========================
 
 Runs 01, 02 and 06 were made from the working tree between commits, so they name no commit; run 06's record
@@ -24,5 +26,6 @@ Run 06's timing is sign-off's, on extracted parasitics with propagated clocks, i
 and FF, and its DRC column the kit deck's count. The same holds from run 07 on. Run 07's DRC count is of the
 95 windows that the deck ran on, with the router's patches lost (its record says why). Run 07b rebuilt only
 run 07's last three stages and judged the layout. Run 08 is on a branch (its record says why it is not
-merged). From run 07 on, the area is the standard cells' and the macros', counted on the final database
+merged). Run 09 is the first full sign-off run of a database that one commit built end to end. Run 10
+rebuilt run 09 from global routing on, with the second slew repair. From run 07 on, the area is the standard cells' and the macros', counted on the final database
 without fill and taps.
