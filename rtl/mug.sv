@@ -122,6 +122,7 @@ module mug #(
   logic [1:0]   gram_start_size;
   logic         gram_start_buffer;
   logic         gram_done;
+  logic         gram_done_copy;
   logic         gram_wr_en;
   logic         gram_wr_buffer;
   logic [7:0]   gram_wr_addr;
@@ -398,6 +399,7 @@ module mug #(
     .gram_wr_addr    (gram_wr_addr),
     .gram_wr_data    (gram_wr_data),
     .done            (gram_done),
+    .done_copy       (gram_done_copy),
     .busy            (gram_busy)
   );
 
@@ -460,6 +462,7 @@ module mug #(
     .gram_start_size     (gram_start_size),
     .gram_start_buffer   (gram_start_buffer),
     .gram_done           (gram_done),
+    .gram_done_copy      (gram_done_copy),
     .gram_wr_en          (gram_wr_en),
     .gram_wr_buffer      (gram_wr_buffer),
     .gram_wr_addr        (gram_wr_addr),

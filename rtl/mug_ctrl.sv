@@ -33,6 +33,7 @@ module mug_ctrl (
   output logic [1:0]   gram_start_size,
   output logic         gram_start_buffer,
   input  logic         gram_done,
+  input  logic         gram_done_copy,
   input  logic         gram_wr_en,
   input  logic         gram_wr_buffer,
   input  logic [7:0]   gram_wr_addr,
@@ -389,7 +390,7 @@ module mug_ctrl (
             && station_of(command_stations, user) == 3'(station)) begin
           reader_increment[station][command_generations[user]] = 1'b1;
         end
-        if (gram_done && user <= int'(buffer_last_user[done_pointer])
+        if (gram_done_copy && user <= int'(buffer_last_user[done_pointer])
             && station_of(buffer_stations[done_pointer], user) == 3'(station)) begin
           reader_release_gram[station][buffer_generations[done_pointer][user]] = 1'b1;
         end

@@ -22,6 +22,7 @@ module mug_gram #(
   output logic [63:0]  gram_wr_data,
 
   output logic         done,
+  output logic         done_copy,
   output logic         busy
 );
 
@@ -563,13 +564,33 @@ module mug_gram #(
     end
   end
 
+  logic group_done;
+  assign group_done = entry_done & word_done & (word_index == 2'd0) & (stage_tone[9] == 6'd63);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       gram_wr_en <= 1'b0;
-      done <= 1'b0;
     end else begin
       gram_wr_en <= entry_done & word_done;
-      done <= entry_done & word_done & (word_index == 2'd0) & (stage_tone[9] == 6'd63);
+    end
+  end
+
+  // The end of a group is registered twice, kept apart in synthesis: the control unit takes its buffer
+  // state from one and its reader releases from the other, so that each stays within the register
+  // fanout limit.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= group_done;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      done_copy <= 1'b0;
+    end else begin
+      done_copy <= group_done;
     end
   end
 

@@ -43,7 +43,18 @@ module mug_inv_dot (
   always_ff @(posedge clk) begin
     sum_stage <= sum;
     carry_stage <= carry;
+  end
+
+  // The select of the 26 result bits comes from two copies, one for each half, kept apart in synthesis,
+  // so that each copy stays within the register fanout limit.
+  logic        square_stage_copy;
+
+  (* keep *) always_ff @(posedge clk) begin
     square_stage <= square;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    square_stage_copy <= square;
   end
 
   assign total = sum_stage + carry_stage;
@@ -73,8 +84,12 @@ module mug_inv_dot (
     end
   end
 
+  logic [25:0] widened_narrow;
+  assign widened_narrow = {{6{narrow[19]}}, narrow};
+
   always_ff @(posedge clk) begin
-    result <= square_stage ? magnitude : {{6{narrow[19]}}, narrow};
+    result[12:0] <= square_stage ? magnitude[12:0] : widened_narrow[12:0];
+    result[25:13] <= square_stage_copy ? magnitude[25:13] : widened_narrow[25:13];
   end
 
 endmodule

@@ -198,7 +198,7 @@ module mug_inv_recip (
   // The upper half of the SNR shift takes its low select lines from second copies, kept apart
   // from the first in synthesis.
   logic [2:0] scale_left_copy;
-  logic [1:0] scale_right_copy;
+  logic [2:0] scale_right_copy;
 
   (* keep *) always_ff @(posedge clk) begin
     scale_left <= left_stage;
@@ -207,7 +207,7 @@ module mug_inv_recip (
 
   (* keep *) always_ff @(posedge clk) begin
     scale_left_copy <= left_stage;
-    scale_right_copy <= right_stage[1:0];
+    scale_right_copy <= right_stage[2:0];
   end
 
   // SNR, rounded and saturated to unsigned Q8.8, the rounding half taken from the select lines
@@ -228,7 +228,7 @@ module mug_inv_recip (
       scaled[bit_index] = 1'b0;
       for (int amount = 0; amount < 18; amount++) begin
         if (bit_index + amount < 18) begin
-          if (bit_index >= 9 && amount < 2) begin
+          if (bit_index >= 9 && amount < 3) begin
             scaled[bit_index] = scaled[bit_index] | (scale_right_copy[amount] & rounded_value[bit_index + amount]);
           end else begin
             scaled[bit_index] = scaled[bit_index] | (scale_right[amount] & rounded_value[bit_index + amount]);

@@ -29,6 +29,7 @@ module mug_gram_tb #(
   logic [7:0]   gram_wr_addr;
   logic [63:0]  gram_wr_data;
   logic         done;
+  logic         done_copy;
   logic         busy;
 
   mug_gram #(
@@ -51,6 +52,7 @@ module mug_gram_tb #(
     .gram_wr_addr    (gram_wr_addr),
     .gram_wr_data    (gram_wr_data),
     .done            (done),
+    .done_copy       (done_copy),
     .busy            (busy)
   );
 
