@@ -49,13 +49,12 @@ Findings on the plan
        every block and every inversion multiplier registers its own copy of
        its operands. Fanout is counted through buffers and inverters, scan
        inputs included.
-     - Open. The fanout script on the placed netlist of run 04 found no
-       register of the three pipelines over 24 (worst 23 of 12,373), and on
-       run 07's final netlist the same. Since synthesis keeps every flop's
-       RTL name (runs 08 to 10), three registers exceed it on the final
-       netlist: u_inv/g_dot[4].u_dot/square_stage with 37 loads,
-       u_gram/done and u_inv/u_user_recip/scale_right[2] with 25 each. The
-       cause is not found yet.
+     - Met on the final netlist of run 11. The fanout script on the placed
+       netlist of run 04 found no register of the three pipelines over 24
+       (worst 23 of 12,373), and on run 07's final netlist the same. With
+       the synthesis that keeps every flop's RTL name (runs 08 to 10), three
+       registers exceeded it (37, 25 and 25 loads); each now has a copy
+       (commit 8b36242), and run 11 gives worst 23 of 12,457.
    * - R4
      - The core reset falls during tone beat 30 while a registered
        ``fb_ready`` is still high, so the beat enters logic in reset and beat

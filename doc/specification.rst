@@ -583,7 +583,12 @@ outline for the locked limits. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is recorded in the runs table.
 Synthesis that keeps every flop's RTL name (from commit 01396a6; runs 08 to
 10) changes no RTL and gives 16,948.0 um\ :sup:`2` of standard cells after
-scan replacement, 53.14% of the same core.
+scan replacement, 53.14% of the same core. The RTL changed once after the
+freeze, at commit 8b36242, because the register fanout script found three
+registers over 24 loads on the final netlists of runs 08 to 10: the dot
+product's result select, the Gram unit's end-of-group flag and the
+reciprocal's third select line each gained a copy. Its synthesis gives
+16,913.1 um\ :sup:`2` after scan replacement, 53.05% of the core (run 11).
 Positions below are given at this outline.
 
 Macros
@@ -744,11 +749,9 @@ it. The others are derived from the plan and the cell and macro views, and
 those that rest on the typical macro views are estimates. The run records
 give the measured figures in full.
 
-The latest full run, run 10, rebuilt run 09's clean-checkout build from
-global routing on with ``make signoff`` and ran the whole ``signoff run``,
-which passed every check. Its tree has 58.5 ps of skew and 321.4 ps of
-insertion at SS, with the macros clocked 29.5 to 46.2 ps ahead of their
-registers. Setup is met by 3.3 ps at SS and hold by 8.8 ps at FF. The static
-drop is 1.18% on VDD and 0.92% on VSS. Three datapath registers exceed the
-register fanout limit of 24 (37, 25 and 25 loads). The run records give the
-sign-off figures and every miss.
+The latest full run, run 11, rebuilt the block from a clean checkout with
+``make signoff`` and ran the whole ``signoff run``: SIGNOFF PASS. Its tree has
+46.7 ps of skew and 319.0 ps of insertion at SS, with the macros clocked 35.4
+to 43.7 ps ahead of their registers. Setup is met by 1.0 ps at SS and hold by 3.2 ps at FF. The static
+drop is 1.18% on VDD and 0.92% on VSS. The register fanout is at
+most 23. The run records give the sign-off figures and every miss.
