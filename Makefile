@@ -5,7 +5,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 DESIGN ?= design.json
 BUILD ?= build/flow
-THREADS ?= 8
+# Placement, repair and routing repeat exactly only at one thread count, so every stage and the sign-off run use
+# this one: 12 of the machine's 15 cores, which leaves room for the shell and a CI run beside it.
+THREADS ?= 12
 
 export FLOW_HOME
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -41,29 +41,18 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
-set gating $core
-if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    # After the tree, the flow times fb_valid, cmd_valid and scan_en from a virtual clock whose latency is the slow
-    # corner's mean register arrival. They reach clock gates ahead of the reference pin, and timed from it, as sign-off
-    # times them, repair_timing stalls.
-    create_clock -name core_port -period [get_property [get_clocks core_clk] period]
-    set_clock_latency [mean_clock_arrival core_clk [lindex $::corners 0]] [get_clocks core_port]
-    set_clock_uncertainty -setup 30 [get_clocks core_port]
-    set_clock_uncertainty -hold 10 [get_clocks core_port]
-    set gating [list -clock core_port]
-}
 
 # parser, west edge
-set_input_delay {*}$gating -max 400 [get_ports fb_valid]
-set_input_delay {*}$gating -min 0 [get_ports fb_valid]
+set_input_delay {*}$core -max 400 [get_ports fb_valid]
+set_input_delay {*}$core -min 0 [get_ports fb_valid]
 set_input_delay {*}$core -max 400 [get_ports {fb_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {fb_data[*]}]
 set_output_delay {*}$core -max 400 [get_ports fb_ready]
 set_output_delay {*}$core -min 0 [get_ports fb_ready]
 
 # scheduler, north edge
-set_input_delay {*}$gating -max 450 [get_ports cmd_valid]
-set_input_delay {*}$gating -min 0 [get_ports cmd_valid]
+set_input_delay {*}$core -max 450 [get_ports cmd_valid]
+set_input_delay {*}$core -min 0 [get_ports cmd_valid]
 set_input_delay {*}$core -max 450 [get_ports {cmd_data[*] res_ready}]
 set_input_delay {*}$core -min 0 [get_ports {cmd_data[*] res_ready}]
 set_output_delay {*}$core -max 450 [get_ports {cmd_ready res_valid res_data[*]}]
@@ -92,8 +81,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$gating -max 3000 [get_ports scan_en]
-set_input_delay {*}$gating -min 0 [get_ports scan_en]
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$core -max 500 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 500 $core_scan_out

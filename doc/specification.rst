@@ -689,7 +689,13 @@ branch has the same depth and no padding is needed. Skew is still reported
 for every gated branch.
 
 The six macro wrappers, the register unit with both sides of its crossings,
-and the reset synchronizers run on the ungated clock. Each macro has its own
+and the reset synchronizers run on the ungated clock. So do the port registers
+of ingest (the beat register and ``fb_ready``) and of control (the command
+register), so that a transfer is taken while its unit's clock is stopped. No
+gate enable then depends on an input port: a gate's enable is checked at the
+gate's clock pin, which the tree reaches before the registers that the port
+budgets count from, and a path from a port would lose the tree depth above
+the gates. Each macro has its own
 BUFx4 beside its clock pin, fed from the tree net that places the macro about
 50 ps ahead of the mean register arrival (see Macro paths). fab_clk serves a
 small domain by its pins and has its own short tree. Clock buffers are SLVT,

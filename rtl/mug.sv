@@ -187,13 +187,14 @@ module mug #(
     .reset_n (fab_reset_n)
   );
 
-  assign ingest_enable = ingest_busy | fb_valid | angle_rd_req | ~core_reset_n;
+  // No enable depends on an input port: the port registers of ingest and control take core_clk itself.
+  assign ingest_enable = ingest_busy | angle_rd_req | ~core_reset_n;
   assign recon_enable = recon_busy | recon_start_valid | ~core_reset_n;
   assign vec_port_enable = vec_port_busy | vector_wr_en | gram_vector_rd_req | readout_rd_req | ~core_reset_n;
   assign gram_enable = gram_busy | gram_start_valid | ~core_reset_n;
   assign inv_enable = inv_active | ~core_reset_n;
   assign reduce_enable = reduce_busy | snr_valid | ~core_reset_n;
-  assign ctrl_enable = ctrl_busy | cmd_valid | report_done | header_error
+  assign ctrl_enable = ctrl_busy | report_done | header_error
                      | clear_header_errors | clear_rejected | ~core_reset_n;
 
   mug_clkgate u_ingest_clkgate (
@@ -304,6 +305,7 @@ module mug #(
 
   mug_ingest u_ingest (
     .clk              (ingest_clk),
+    .port_clk         (core_clk),
     .reset_n          (core_reset_n),
     .fb_valid         (fb_valid),
     .fb_ready         (fb_ready),
@@ -435,6 +437,7 @@ module mug #(
 
   mug_ctrl u_ctrl (
     .clk                 (ctrl_clk),
+    .port_clk            (core_clk),
     .reset_n             (core_reset_n),
     .cmd_valid           (cmd_valid),
     .cmd_ready           (cmd_ready),

@@ -1,5 +1,6 @@
 module mug_ctrl (
   input  logic         clk,
+  input  logic         port_clk,
   input  logic         reset_n,
 
   input  logic         cmd_valid,
@@ -260,10 +261,13 @@ module mug_ctrl (
   logic        units_idle;
 
   // command register, one cycle behind the port
+  // The command register takes the ungated clock, so that a command is taken while the unit's clock is stopped. The
+  // unit's clock gate then needs no enable from cmd_valid. The clock stops only with the queue empty, where
+  // cmd_ready_reg is already set and an accepted command leaves it set.
   assign cmd_accept = cmd_valid & cmd_ready_reg;
   assign cmd_ready = cmd_ready_reg & reset_n;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (!reset_n) begin
       command_valid <= 1'b0;
       command_opcode <= '0;

@@ -1,5 +1,6 @@
 module mug_ingest (
   input  logic        clk,
+  input  logic        port_clk,
   input  logic        reset_n,
 
   input  logic        fb_valid,
@@ -68,17 +69,15 @@ module mug_ingest (
   // written, the beat at the port is already the next header.
   assign port_in_report = in_report & ~report_done;
 
-  // beat register and report framing
-  always_ff @(posedge clk) begin
+  // beat register and port ready
+  // These registers take the ungated clock, so that a beat is taken while the unit's clock is stopped. The unit's
+  // clock gate then needs no enable from fb_valid, and its next edge comes with beat_valid.
+  always_ff @(posedge port_clk) begin
     if (!reset_n) begin
       ready <= 1'b1;
       beat_valid <= 1'b0;
       beat_is_tone <= 1'b0;
       beat_data <= '0;
-      in_report <= 1'b0;
-      tone <= '0;
-      station <= '0;
-      held <= 1'b0;
     end else begin
       beat_valid <= accept;
 
@@ -87,6 +86,29 @@ module mug_ingest (
         beat_is_tone <= port_in_report;
       end
 
+      // a header closes the port until it has been checked
+      if (accept && !port_in_report) begin
+        ready <= 1'b0;
+      end
+
+      if (header_check && (!header_good || !station_updating[header_station])) begin
+        ready <= 1'b1;
+      end
+
+      if (held && !station_updating[station]) begin
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // report framing
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_report <= 1'b0;
+      tone <= '0;
+      station <= '0;
+      held <= 1'b0;
+    end else begin
       if (tone_write) begin
         tone <= tone + 6'd1;
       end
@@ -95,22 +117,14 @@ module mug_ingest (
         in_report <= 1'b0;
       end
 
-      // a header closes the port until it has been checked
-      if (accept && !port_in_report) begin
-        ready <= 1'b0;
-      end
-
-      if (header_check) begin
-        if (!header_good) begin
-          ready <= 1'b1;
-        end else if (station_updating[header_station]) begin
+      if (header_check && header_good) begin
+        if (station_updating[header_station]) begin
           held <= 1'b1;
           station <= header_station;
         end else begin
           in_report <= 1'b1;
           tone <= '0;
           station <= header_station;
-          ready <= 1'b1;
         end
       end
 
@@ -118,7 +132,6 @@ module mug_ingest (
         held <= 1'b0;
         in_report <= 1'b1;
         tone <= '0;
-        ready <= 1'b1;
       end
     end
   end

@@ -2,7 +2,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# the Makefile's pinned thread count
+threads=${THREADS:-12}
 flow=build/flow
 out=build/own
 rm -rf "$out"

@@ -74,3 +74,9 @@ max = 8
 figure = "group_lane_cycles"
 value = "bench_group_cycles * bench_gram_lanes"
 max = 2600
+
+# outline frozen at RTL freeze: 243.00 x 182.25 um, 4:3, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44286
+max = 44288
