@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion timing flow-ci flow-check latency scan-shift reset-x signoff picture clean FORCE
+.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff picture clean FORCE
 all: timing flow-check
 
 # the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
@@ -166,6 +166,19 @@ $(BUILD)/reports/clock.done: $(BUILD)/stamps/clock.md5
 	@mkdir -p $(BUILD)/logs
 	@ODB=$(BUILD)/hold.odb CORNERS="slow fast" $(call SCRIPT,clock_report)
 	touch $@
+
+# sign-off's worst endpoints against each stage's own timing, from a finished sign-off run (SIGNOFF_OUT)
+SIGNOFF_OUT ?= build/signoff/mug
+CORRELATION := $(BUILD)/reports/correlation
+correlation: $(foreach stage,tree hold route eco,$(CORRELATION)/$(stage).tsv)
+	python3 scripts/correlation.py $(CORRELATION) > $(CORRELATION)/correlation.rst
+	@cat $(CORRELATION)/correlation.rst
+
+$(CORRELATION)/%.tsv: FORCE
+	@mkdir -p $(@D) $(BUILD)/logs
+	@STAGE=$* SIGNOFF_DIR=$(abspath $(SIGNOFF_OUT)) OUT=$(abspath $@) $(OPENROAD) scripts/correlation.tcl \
+		> $(BUILD)/logs/correlation_$*.log 2>&1 || { tail -n 5 $(BUILD)/logs/correlation_$*.log; exit 1; }
+	@grep -E "^correlation: " $(BUILD)/logs/correlation_$*.log
 
 # scan shift through every chain, and the four-state reset check
 scan-shift: $(BUILD)/final.odb

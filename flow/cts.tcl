@@ -321,7 +321,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_design
-repair_timing -setup -repair_tns 100
+# The setup margin is the worst amount by which this stage's placement estimate read a path better than sign-off
+# did, 8.7 ps over run 11's 20 worst endpoints.
+repair_timing -setup -repair_tns 100 -setup_margin 10
 
 detailed_placement
 check_placement -verbose

@@ -8,8 +8,11 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 # hold at both corners
-# The margin covers the change from placement parasitics to extraction. Setup repair stays with the slow corner alone, in the tree stage.
-repair_timing -hold -hold_margin 15 -setup_margin 0
+# The hold margin covers the change from placement parasitics to extraction on register paths: on run 11's 20 worst
+# endpoints this stage read hold up to 9.6 ps better than sign-off. Long input nets read slower here than extracted
+# (scan_in[12], 37 ps), which only hides hold, and the route and ECO stages repair those. The setup margin keeps
+# the tree stage's margin.
+repair_timing -hold -hold_margin 15 -setup_margin 10
 
 detailed_placement
 check_placement -verbose

@@ -66,8 +66,11 @@ repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -setup_margin 0
+# Margins over run 11's 20 worst endpoints: global-route parasitics read setup up to 2.3 ps and register-path hold up
+# to 7.9 ps better than sign-off. Input nets read up to 12.2 ps better for hold, and the ECO stage repairs those on
+# the extraction.
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10 -setup_margin 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt

@@ -105,6 +105,19 @@ if {!$found || ![dict size $times]} {
     exit 1
 }
 
+# A domain that reaches no register would drop out of the report and pass unseen, so every clock of the mode must be
+# found at every corner.
+foreach clock [all_clocks] {
+    if {[$clock is_virtual]} continue
+    set name [get_name $clock]
+    foreach corner_name [expr {[llength $corners] > 1 ? $corners : "default"}] {
+        if {![dict exists $times $name $corner_name register]} {
+            puts "clock: FAIL, no register of $name has a propagated clock at $corner_name"
+            exit 1
+        }
+    }
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
