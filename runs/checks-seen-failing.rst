@@ -44,6 +44,13 @@ scripts/check_floorplan.tcl     the angle buffers two rows (0.54 um) apart,    `
                                 badd9e2, whose detailed route stopped on them
 scripts/clock_report.tcl        run 10's final database with no ``SPEF``       ``clock report: a routed database needs
                                 given                                          SPEF``, exit 1
+scripts/correlation.tcl         a sign-off folder without ``FF/sta.tsv``       ``correlation: no .../timing/func/FF/sta.tsv``,
+                                                                               exit 1
+scripts/correlation.tcl         a sign-off endpoint renamed to ``.../SX``      ``correlation: hold stage has no endpoint``
+                                                                               ``...hot[2]$_SDFF_PN0_/SX``, exit 1
+scripts/clock_report.tcl        run 11's final database, with a third clock,   ``clock: FAIL, no register of stray_clk has a``
+                                ``stray_clk`` on ``scan_in[0]``, added to the  ``propagated clock at slow``, exit 1
+                                functional SDC
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.
