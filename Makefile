@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff picture clean FORCE
+.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff views picture clean FORCE
 all: timing flow-check
 
 # the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
@@ -111,8 +111,9 @@ $(BUILD)/eco.odb: $(BUILD)/stamps/eco.md5
 	$(call openroad,CORNERS="slow fast",flow/eco.tcl,eco)
 $(eval $(call stage,final,$(BUILD)/eco.odb flow/checks.tcl))
 
-# the final stage writes its DEF and netlists beside the database
+# the final stage writes its DEF and netlists beside the database, the ECO stage's extraction its SPEF
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_pg.v: $(BUILD)/final.odb ;
+$(BUILD)/droute.spef: $(BUILD)/eco.odb ;
 
 # layout
 $(eval $(call stamp,gds,scripts/stream.sh $(BUILD)/final.def))
@@ -192,6 +193,13 @@ reset-x: $(NETLIST)
 # everything from the committed files to GDS, the own checks and the full sign-off run
 signoff:
 	THREADS=$(THREADS) bash scripts/signoff.sh
+
+# hand-off views of the final database, then each read back by the tool that uses it
+# RUN names the run in the views' report and notes; SIGNOFF_DIR gives the sign-off output to compare port slacks with.
+RUN ?= $(shell git rev-parse --short HEAD)
+views: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_pg.v $(BUILD)/final.gds $(BUILD)/droute.spef
+	RUN=$(RUN) THREADS=$(THREADS) bash scripts/views.sh
+	bash scripts/readback.sh
 
 picture: $(BUILD)/final.odb
 	@mkdir -p doc $(BUILD)/reports

@@ -121,6 +121,10 @@ Views
    report                 both measured latencies and the register fanout
    =====================  ===========================================================
 
-The views are built by the Makefile from the routed database once the flow
-reaches routing, and none has been built yet. The macro views are typical only, so every figure that rests on them is
-an estimate, and the hand-off report marks it as one.
+``make views`` builds the views from the final database into ``build/views``,
+with a README there that states how the port budgets and the timing models are
+expressed, and then reads each one back with the tool that uses it
+(``scripts/readback.sh``). ``make signoff`` runs it after the sign-off run,
+because the read-back compares the models' port slacks with sign-off's port
+paths. The macro views are typical only, so every figure that rests on them is
+an estimate, and the hand-off report and the timing models mark it as one.

@@ -54,6 +54,11 @@ step reset_x env NETLIST=$flow/final.v OUT=$out/reset_x bash scripts/reset_x.sh
 step signoff signoff run signoff/mug.toml -j "$threads" ${SIGNOFF_ARGS:-}
 grep -E "^(PASS|FAIL|OPEN|N/A|figures|SIGNOFF)" "$out/signoff.log"
 
+# hand-off views
+# They follow sign-off because their read-back compares the timing models' port slacks with sign-off's port paths,
+# which the sign-off run has just written to build/signoff/mug.
+step views make views THREADS="$threads"
+
 echo "${#passed[@]} passed: ${passed[*]:-none}"
 echo "${#failed[@]} failed: ${failed[*]:-none}"
 [ "${#failed[@]}" -eq 0 ]

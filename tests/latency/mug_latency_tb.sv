@@ -93,7 +93,28 @@ module mug_latency_tb;
   logic [7:0] angle_addr [2];
   logic [7:0] vector_addr [2];
   logic [7:0] gram_addr [2];
+  logic snr_valid;
+  logic [5:0] snr_tone;
 
+`ifdef MUG_NETLIST
+  // The final netlist is flat: each macro keeps its instance path as one escaped name, and the inversion's
+  // outputs are nets of the top module.
+  assign angle_read[0] = dut.\u_angle_ram0/u_macro .ce_in & !dut.\u_angle_ram0/u_macro .we_in;
+  assign angle_read[1] = dut.\u_angle_ram1/u_macro .ce_in & !dut.\u_angle_ram1/u_macro .we_in;
+  assign angle_addr[0] = dut.\u_angle_ram0/u_macro .addr_in;
+  assign angle_addr[1] = dut.\u_angle_ram1/u_macro .addr_in;
+  assign vector_write[0] = dut.\u_vector_ram0/u_macro .ce_in & dut.\u_vector_ram0/u_macro .we_in;
+  assign vector_write[1] = dut.\u_vector_ram1/u_macro .ce_in & dut.\u_vector_ram1/u_macro .we_in;
+  assign vector_addr[0] = dut.\u_vector_ram0/u_macro .addr_in;
+  assign vector_addr[1] = dut.\u_vector_ram1/u_macro .addr_in;
+  assign gram_read[0] = dut.\u_gram_ram0/u_macro .ce_in & !dut.\u_gram_ram0/u_macro .we_in;
+  assign gram_read[1] = dut.\u_gram_ram1/u_macro .ce_in & !dut.\u_gram_ram1/u_macro .we_in;
+  assign gram_addr[0] = dut.\u_gram_ram0/u_macro .addr_in;
+  assign gram_addr[1] = dut.\u_gram_ram1/u_macro .addr_in;
+  assign snr_valid = dut.snr_valid;
+  assign snr_tone = {dut.\snr_tone[5] , dut.\snr_tone[4] , dut.\snr_tone[3] , dut.\snr_tone[2] , dut.\snr_tone[1] ,
+                     dut.\snr_tone[0] };
+`else
   assign angle_read[0] = dut.u_angle_ram0.u_macro.ce_in & !dut.u_angle_ram0.u_macro.we_in;
   assign angle_read[1] = dut.u_angle_ram1.u_macro.ce_in & !dut.u_angle_ram1.u_macro.we_in;
   assign angle_addr[0] = dut.u_angle_ram0.u_macro.addr_in;
@@ -106,6 +127,9 @@ module mug_latency_tb;
   assign gram_read[1] = dut.u_gram_ram1.u_macro.ce_in & !dut.u_gram_ram1.u_macro.we_in;
   assign gram_addr[0] = dut.u_gram_ram0.u_macro.addr_in;
   assign gram_addr[1] = dut.u_gram_ram1.u_macro.addr_in;
+  assign snr_valid = dut.u_inv.snr_valid;
+  assign snr_tone = dut.u_inv.snr_tone;
+`endif
 
   longint cycle = 0;
 
@@ -155,12 +179,12 @@ module mug_latency_tb;
         end
       end
 
-      if (dut.u_inv.snr_valid) begin
-        if (gram_reads[dut.u_inv.snr_tone].size() == 0) begin
-          $display("LATENCY tone %0d SNR without a Gram read at cycle %0d", dut.u_inv.snr_tone, cycle);
+      if (snr_valid) begin
+        if (gram_reads[snr_tone].size() == 0) begin
+          $display("LATENCY tone %0d SNR without a Gram read at cycle %0d", snr_tone, cycle);
           unmatched++;
         end else begin
-          latency = int'(cycle - gram_reads[dut.u_inv.snr_tone].pop_front());
+          latency = int'(cycle - gram_reads[snr_tone].pop_front());
           inversion_min = (latency < inversion_min) ? latency : inversion_min;
           inversion_max = (latency > inversion_max) ? latency : inversion_max;
           inversion_count++;
