@@ -103,17 +103,18 @@ $(eval $(call stage,hold,$(BUILD)/cts.odb $(SDC),CORNERS="slow fast"))
 # Global route reports setup and hold at both corners. Detailed route and fill need no timing.
 $(eval $(call stage,route,$(BUILD)/hold.odb $(SDC),CORNERS="slow fast"))
 $(eval $(call stage,droute,$(BUILD)/route.odb))
-# The ECO stage extracts the routed database in a session of its own, then swaps cells on the last setup and slew
-# misses to their SLVT twins, which moves no wire.
+# The ECO stage extracts the routed database in a session of its own, repairs slew, setup and hold on that extraction
+# by sizing and buffering, and routes the changed nets again. It then extracts its own result into eco.spef, which
+# the later timing reports read.
 $(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/load.tcl $(BUILD)/droute.odb $(SDC)))
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.md5
-	$(call openroad,,flow/extract.tcl,extract)
+	$(call openroad,STAGE=droute,flow/extract.tcl,extract)
 	$(call openroad,CORNERS="slow fast",flow/eco.tcl,eco)
+$(BUILD)/eco.spef: $(BUILD)/eco.odb ;
 $(eval $(call stage,final,$(BUILD)/eco.odb flow/checks.tcl))
 
-# the final stage writes its DEF and netlists beside the database, the ECO stage's extraction its SPEF
+# the final stage writes its DEF and netlists beside the database
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_pg.v: $(BUILD)/final.odb ;
-$(BUILD)/droute.spef: $(BUILD)/eco.odb ;
 
 # layout
 $(eval $(call stamp,gds,scripts/stream.sh $(BUILD)/final.def))
@@ -197,7 +198,7 @@ signoff:
 # hand-off views of the final database, then each read back by the tool that uses it
 # RUN names the run in the views' report and notes; SIGNOFF_DIR gives the sign-off output to compare port slacks with.
 RUN ?= $(shell git rev-parse --short HEAD)
-views: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_pg.v $(BUILD)/final.gds $(BUILD)/droute.spef
+views: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_pg.v $(BUILD)/final.gds $(BUILD)/eco.spef
 	RUN=$(RUN) THREADS=$(THREADS) bash scripts/views.sh
 	bash scripts/readback.sh
 

@@ -3,8 +3,15 @@ read_stage droute
 set ::clock_tree_built 1
 read_mode func
 set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
-set db [ord::get_db]
+
+# margins over the stage's own extraction
+# On run 11 this extraction read hold within 0.4 ps of sign-off on the 20 worst endpoints, and setup 6.8 ps better,
+# all of it at clock-gate enables timed from a flow-only clock that is gone since. The setup margin covers that
+# difference, and the hold margin leaves 10 ps at FF for the SoC's own timing of the block.
+set setup_margin 8.0
+set hold_margin 10.0
 
 # extracted parasitics of the routed database, from flow/extract.tcl; the corners differ only in their libraries
 foreach corner $corners {
@@ -13,132 +20,181 @@ foreach corner $corners {
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 
-# ECO by threshold voltage
-# The last setup and slew misses are mended by swapping cells to their SLVT twin, which has the same footprint and
-# pins, so no wire moves and the routed database stays as it is. A swap is taken back where it breaks hold at the
-# fast corner. Setup is worked to a margin over zero, and slew to the limit less a margin, since the extraction
-# here is not sign-off's.
-set setup_margin 3.0
-set slew_margin 5.0
-set hold_floor 3.0
-set max_swaps 2000
-
-proc worst {kind corner} {
-    return [sta::worst_slack -$kind -corner $corner]
-}
-
-proc slew_violators {} {
+proc slew_violations {} {
     tee -quiet -variable text {report_check_types -max_slew -violators}
-    set found {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+) \((VIOLATED|MET)\)$} $line -> pin limit slew slack]} {
-            lappend found [list $pin $limit $slew $slack]
+    return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
+proc figures {when} {
+    puts [format "eco: %s, setup %.1f ps at %s, hold %.1f ps at %s, %d pins over the slew limit" $when \
+        [sta::worst_slack -max -corner $::slow] $::slow [sta::worst_slack -min -corner $::fast] $::fast [slew_violations]]
+}
+figures before
+
+# cells and their nets before the edits
+# A cell is kept by its footprint, the cell name without its threshold voltage. The kit's L, R and SL views of a cell
+# have the same pins, so a swap to another voltage moves no pin and leaves the wires in place.
+proc snapshot {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets [[$iterm getMTerm] getName] [$net getName]
+            }
         }
+        set master [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+        dict set state [$inst getName] [list $footprint [$inst getLocation] [$inst getOrient] $nets $master]
     }
-    return $found
+    return $state
+}
+set before [snapshot]
+
+# incremental global route
+# The global router of a session that reads a routed database holds no routes until it is asked for them, and
+# repair_timing on a routed database builds each buffer tree along the net's global route. Without the route
+# stage's guides loaded, a tree reaches only the loads in the driver's own gcell, which stopped run 07 with
+# RSZ-0074. grt::have_routes loads them, after the incremental route is opened.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -start_incremental
+if {![grt::have_routes]} {
+    error "eco: the routed database holds no global route guides"
 }
 
-# the SLVT twin of a combinational cell, or nothing
-proc twin {inst} {
-    set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} $name]} {
-        return {}
-    }
-    if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $name -> base]} {
-        return {}
-    }
-    set other [$::db findMaster ${base}_ASAP7_75t_SL]
-    if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
-        return {}
-    }
-    return $other
-}
+# repair
+# Slew and capacitance on the extraction, then setup at the slow corner and hold at both. repair_timing takes the
+# SLVT twin of a cell as one of its moves.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-set swaps {}
-proc swap {inst reason} {
-    set other [twin $inst]
-    if {$other eq "" || [dict exists $::swaps [$inst getName]]} {
-        return 0
-    }
-    dict set ::swaps [$inst getName] [list [[$inst getMaster] getName] [$other getName] $reason]
-    $inst swapMaster $other
-    return 1
-}
-proc unswap {name} {
-    set inst [$::block findInst $name]
-    lassign [dict get $::swaps $name] from
-    $inst swapMaster [$::db findMaster $from]
-    dict unset ::swaps $name
-}
-
-set setup_before [worst max $slow]
-set hold_before [worst min $fast]
-set slew_before [llength [slew_violators]]
-puts [format "eco: before, setup %.1f ps at %s, hold %.1f ps at %s, %d pins over the slew limit" \
-    $setup_before $slow $hold_before $fast $slew_before]
-
-# slew: the driver of each net with a pin within the margin of its limit
-foreach item [slew_violators] {
-    lassign $item pin limit slew slack
-    if {$slack >= $slew_margin} continue
-    set net [[sta::find_pin $pin] net]
-    foreach driver [get_pins -quiet -of_objects [get_nets [get_full_name $net]] -filter "direction == output"] {
-        swap [$block findInst [get_full_name [get_cells -of_objects $driver]]] "slew [format %.1f $slew] ps at $pin"
+# legalization of new and resized cells
+# Every other cell is locked, so that its pins and wires stay where they are.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne $footprint} {
+        lappend changed $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
 
-# setup: every swappable cell on each path within the margin, worst path first, a few rounds
-for {set round 1} {$round <= 5 && [dict size $swaps] < $max_swaps} {incr round} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay max -corner $slow -slack_max [sta::time_ui_sta $setup_margin] \
-                          -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-        set slack [format %.1f [sta::time_sta_ui [$path_end slack]]]
-        set endpoint [get_full_name [$path_end pin]]
-        foreach pin [[$path_end path] pins] {
-            if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
-            incr count [swap [$block findInst [get_full_name [get_cells -of_objects $pin]]] "setup $slack ps at $endpoint"]
+# nets whose pins changed or moved
+# Every net of a new, removed, resized or moved cell is routed again. Of a cell that stayed, only the nets that one of
+# its pins left or joined are.
+set after [snapshot]
+set touched {}
+foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : {{} {} {} {}}}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : {{} {} {} {}}}]
+    if {[lrange $old 0 2] ne [lrange $new 0 2]} {
+        foreach {pin net} [concat [lindex $old 3] [lindex $new 3]] {
+            dict set touched $net 1
         }
+        continue
     }
-    puts [format "eco: setup round %d, %d swaps, setup %.1f ps" $round $count [worst max $slow]]
-    if {!$count} break
-}
-
-# hold: a swap on a path under the floor at the fast corner is taken back
-set floor [expr {min($hold_floor, $hold_before)}]
-for {set round 1} {$round <= 5} {incr round} {
-    set count 0
-    foreach path_end [find_timing_paths -path_delay min -corner $fast -slack_max [sta::time_ui_sta $floor] \
-                          -group_path_count 500 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            if {[$pin is_top_level_port]} continue
-            set name [get_full_name [get_cells -of_objects $pin]]
-            if {[dict exists $swaps $name]} {
-                unswap $name
-                incr count
+    set old_nets [lindex $old 3]
+    set new_nets [lindex $new 3]
+    foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+        set from [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+        set to [expr {[dict exists $new_nets $pin] ? [dict get $new_nets $pin] : ""}]
+        if {$from ne $to} {
+            foreach net [list $from $to] {
+                if {$net ne ""} {
+                    dict set touched $net 1
+                }
             }
         }
     }
-    puts [format "eco: hold round %d, %d swaps taken back, hold %.1f ps" $round $count [worst min $fast]]
-    if {!$count} break
 }
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+global_route -end_incremental
+puts "eco: [llength $changed] cells new or resized, [llength $locked] locked, $rerouted nets to route again"
 
-# the list of swaps, then the database
-set channel [open $build/reports/eco_swaps.txt w]
-puts $channel "# instance, old cell, new cell, reason (written by flow/eco.tcl)"
-dict for {name swap} $swaps {
-    puts $channel [join [list $name {*}$swap] "  "]
+# list of changes
+set channel [open $build/reports/eco_changes.txt w]
+puts $channel "# instance, cell before, cell after (- for none)"
+foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set from [expr {[dict exists $before $name] ? [lindex [dict get $before $name] 4] : "-"}]
+    set to [expr {[dict exists $after $name] ? [lindex [dict get $after $name] 4] : "-"}]
+    if {$from ne $to} {
+        puts $channel [join [list $name $from $to] "  "]
+    }
 }
 close $channel
-write_db $build/eco.odb
 
-set setup [worst max $slow]
-set hold [worst min $fast]
-set slew [llength [slew_violators]]
-report_checks -path_delay max -corner $slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
-report_checks -path_delay min -corner $fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+# detailed route
+# An ECO route can stop with DRT-1231 on a pin of a net that was not touched. That net's wires are taken up too and
+# the route is run again.
 set channel [open $build/reports/droute_violations]
 set violations [string trim [read $channel]]
 close $channel
-puts [format "eco: %d cells swapped to SLVT, setup %.1f ps at %s, hold %.1f ps at %s, %d pins over the slew limit, %d routing violations" \
-    [dict size $swaps] $setup $slow $hold $fast $slew $violations]
+if {$rerouted || $violations} {
+    set start [clock seconds]
+    for {set round 1} {1} {incr round} {
+        set log $build/logs/eco_droute_$round.log
+        set command [list detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -file $log $command} message]} break
+        set channel [open $log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {![llength $pins] || $round >= 3} {
+            write_db $build/eco-failed.odb
+            error "eco: detailed route, round $round: $message"
+        }
+        foreach {match pin} $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: DRT-1231 names $pin, which is no connected instance pin"
+            }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco: DRT-1231 at $pin, net [[$iterm getNet] getName] taken up"
+        }
+    }
+    set violations [detailed_route_num_drvs]
+    puts "eco: detailed route [expr {[clock seconds] - $start}] s in $round rounds, $violations violations"
+}
+if {$violations || ![design_is_routed -verbose]} {
+    write_db $build/eco-failed.odb
+    error "eco: detailed route left $violations violations or open nets (markers in $build/reports/eco_drc.rpt)"
+}
+write_db $build/eco.odb
+
+# timing on a new extraction
+# flow/extract.tcl extracts eco.odb in a session of its own, as it does the routed database, and its SPEF replaces
+# the parasitics here.
+exec env STAGE=eco openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    [file join [file dirname [info script]] extract.tcl] >& $build/logs/extract_eco.log
+foreach corner $corners {
+    read_spef -corner $corner $build/eco.spef
+}
+report_checks -path_delay max -corner $slow -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -corner $fast -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+figures after

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage droute
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "droute"}]
+read_stage $stage
 
-# extraction of the routed database for the ECO stage
+# extraction of a routed database, before the ECO stage (droute) and after it (eco)
 # The routing layers keep the technology's own resistance here: flow/load.tcl's read_mode sets the platform's
 # per-micron estimates on the same layers, so extraction runs before any mode is read, in a session of its own.
 # The technology LEF gives the cuts no resistance, so each cut layer takes the platform's value per cut
@@ -13,5 +14,5 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/droute.spef
-puts "extract: $build/droute.spef"
+write_spef $build/$stage.spef
+puts "extract: $build/$stage.spef"

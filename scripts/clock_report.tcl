@@ -8,7 +8,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# A routed database takes the ECO stage's extraction (SPEF, from flow/extract.tcl), one before routing is estimated
+# A routed database takes the ECO stage's extraction of its result (SPEF, eco.spef from flow/extract.tcl), one before routing is estimated
 # from placement. Extraction here, after read_mode has set the platform's per-micron estimates on the routing layers,
 # read run 09's setup 18 ps worse than sign-off.
 set routed 0

@@ -16,8 +16,8 @@ foreach file [list $::env(BUILD_DIR)/$database.odb $signoff_dir/timing/func/SS/s
         error "correlation: no $file"
     }
 }
-if {$stage eq "eco" && ![file isfile $::env(BUILD_DIR)/droute.spef]} {
-    error "correlation: no $::env(BUILD_DIR)/droute.spef"
+if {$stage eq "eco" && ![file isfile $::env(BUILD_DIR)/eco.spef]} {
+    error "correlation: no $::env(BUILD_DIR)/eco.spef"
 }
 
 # sign-off endpoints
@@ -69,7 +69,7 @@ switch $stage {
     }
     eco {
         foreach corner $corners {
-            read_spef -corner $corner $build/droute.spef
+            read_spef -corner $corner $build/eco.spef
         }
     }
 }

@@ -44,7 +44,7 @@ step floorplan openroad_script $flow/stitch.odb check_floorplan
 step utilization openroad_script $flow/scan_replace.odb utilization
 step slvt openroad_script $flow/final.odb vt_share
 step fanout openroad_script $flow/final.odb fanout
-step clock env CORNERS="slow fast" SPEF=$flow/droute.spef ODB=$flow/final.odb \
+step clock env CORNERS="slow fast" SPEF=$flow/eco.spef ODB=$flow/final.odb \
     openroad -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl
 step scan_shift env ODB=$flow/final.odb OUT=$out/scan_shift THREADS="$threads" bash scripts/scan_shift.sh
 step reset_x env NETLIST=$flow/final.v OUT=$out/reset_x bash scripts/reset_x.sh

@@ -9,7 +9,7 @@ views=${VIEWS:-build/views}
 work=$views/work
 export RUN=$run
 
-for file in final.odb final.v final_pg.v final.gds droute.spef; do
+for file in final.odb final.v final_pg.v final.gds eco.spef; do
     [ -s "$flow/$file" ] || { echo "views: $flow/$file is missing" >&2; exit 1; }
 done
 rm -rf "$views"
@@ -47,7 +47,7 @@ finish() {
 cp "$flow/final.gds" "$views/mug.gds"
 cp "$flow/final.v" "$views/mug.v"
 cp "$flow/final_pg.v" "$views/mug_pg.v"
-cp "$flow/droute.spef" "$views/mug.spef"
+cp "$flow/eco.spef" "$views/mug.spef"
 
 # constraints evaluated in sign-off mode, abstract
 for mode in func shift; do
@@ -165,7 +165,8 @@ Parasitics
 ----------
 
 ASAP7 has one RC set, so mug.spef stands for every corner. It is the extraction that the flow's ECO stage
-made of the routed database, and the ECO stage only swapped threshold voltages, which moves no wire.
+made of its own result, the routed database after its repairs, with the same rules as sign-off's; fill adds no
+signal net after it.
 
 Constraints
 -----------

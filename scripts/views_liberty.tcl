@@ -3,7 +3,7 @@ set corner [dict get {slow SS fast FF} $corners]
 set views $::env(VIEWS)
 set liberty $views/mug_$corner.lib
 read_db $build/final.odb
-read_spef $build/droute.spef
+read_spef $build/eco.spef
 read_sdc $::env(SDC)
 
 # model

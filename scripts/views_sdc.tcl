@@ -3,7 +3,7 @@ set mode $::env(SIGNOFF_MODE)
 set corner [dict get {slow SS fast FF} $corners]
 set out $::env(OUT)
 read_db $build/final.odb
-read_spef $build/droute.spef
+read_spef $build/eco.spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
 
