@@ -188,8 +188,7 @@ $rule
 A -max value therefore holds exactly for setup at SS and a -min value for hold at FF, which are the
 checks that bind at the ports. For setup at FF the input budgets are pessimistic and the output budgets
 optimistic by the difference of the two corners' arrivals (about 100 ps on core_clk), and the reverse holds
-for hold at SS. Clocks are propagated, and the flow's own virtual clock for the clock-gate enables is left
-out. The scan enable is held by case analysis as in sign-off: low in the functional mode, high in the shift
+for hold at SS. Clocks are propagated. The scan enable is held by case analysis as in sign-off: low in the functional mode, high in the shift
 mode.
 
 Timing models
