@@ -65,6 +65,102 @@ if {![grt::have_routes]} {
     error "eco: the routed database holds no global route guides"
 }
 
+# scan chain ends
+# No chain may end on a synchronizer's first stage. flow/stitch.tcl knows a first stage by the flop that drives its D
+# pin, but scan replacement leaves an inverter between the stages of the register unit's synchronizers, and run 12
+# ended chain 15 on one. Here the source of D is followed through buffers and inverters. A chain that ends on a first
+# stage trades its last two flops, and the nets of the three pins that move are routed again below.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            error "eco: clock net [$net getName] has no driver"
+        }
+        set cell [$driver getInst]
+        set input [$cell findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$cell findITerm A]
+        }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[string match DFF* $master]} {
+            return 1
+        }
+        if {[string match SDF* $master]} {
+            return [expr {[clock_root $source] ne [clock_root $inst]}]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+}
+
+set reordered 0
+foreach port [$block getBTerms] {
+    if {![string match {scan_out*} [$port getName]]} continue
+
+    # last flop, behind the port's buffers
+    set load $port
+    set net [$port getNet]
+    while {1} {
+        set driver [driver_of $net]
+        set cell [$driver getInst]
+        if {[string match SDF* [[$cell getMaster] getName]]} break
+        set load [$cell findITerm A]
+        set net [$load getNet]
+    }
+    set last $cell
+    if {![first_stage $last]} continue
+
+    # the flop before it, straight on its scan input
+    set last_in [[$last findITerm SI] getNet]
+    set previous [[driver_of $last_in] getInst]
+    if {![string match SDF* [[$previous getMaster] getName]] || [first_stage $previous]} {
+        error "eco: [$port getName] ends on the first stage [$last getName], and the flop before it cannot take its place"
+    }
+    set previous_in [[$previous findITerm SI] getNet]
+    set last_out [[$last findITerm QN] getNet]
+
+    # ... previous, last, port becomes ... last, previous, port
+    [$last findITerm SI] disconnect
+    [$last findITerm SI] connect $previous_in
+    [$previous findITerm SI] disconnect
+    [$previous findITerm SI] connect $last_out
+    if {$load eq $port} {
+        $port disconnect
+        $port connect $last_in
+    } else {
+        $load disconnect
+        $load connect $last_in
+    }
+    puts "eco: [$port getName] ended on the first stage [$last getName], now on [$previous getName]"
+    incr reordered
+}
+puts "eco: $reordered chain ends moved off a synchronizer first stage"
+
 # repair
 # Slew and capacitance on the extraction, then setup at the slow corner and hold at both. repair_timing takes the
 # SLVT twin of a cell as one of its moves.
