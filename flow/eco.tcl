@@ -65,11 +65,21 @@ if {![grt::have_routes]} {
     error "eco: the routed database holds no global route guides"
 }
 
+# repair
+# Slew and capacitance on the extraction, then setup at the slow corner and hold at both. repair_timing takes the
+# SLVT twin of a cell as one of its moves.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
 # scan chain ends
 # No chain may end on a synchronizer's first stage. flow/stitch.tcl knows a first stage by the flop that drives its D
 # pin, but scan replacement leaves an inverter between the stages of the register unit's synchronizers, and run 12
 # ended chain 15 on one. Here the source of D is followed through buffers and inverters. A chain that ends on a first
-# stage trades its last two flops, and the nets of the three pins that move are routed again below.
+# stage trades its last two flops, and the nets of the three pins that move are routed again below. The trade
+# follows the repairs, because repair_timing refuses parasitics that an edit of the database has left stale
+# (EST-0104).
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -160,14 +170,6 @@ foreach port [$block getBTerms] {
     incr reordered
 }
 puts "eco: $reordered chain ends moved off a synchronizer first stage"
-
-# repair
-# Slew and capacitance on the extraction, then setup at the slow corner and hold at both. repair_timing takes the
-# SLVT twin of a cell as one of its moves.
-set_max_fanout 32 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # legalization of new and resized cells
 # Every other cell is locked, so that its pins and wires stay where they are.
