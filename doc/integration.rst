@@ -6,7 +6,109 @@ Uttoxeter-MUG integration notes
 instances, one for each radio. Each instance has its own clocks, resets and
 stream partners, and nothing is shared between instances. The ports, formats
 and reset behaviour are given in the interface specification, and the
-floorplan and clock plan in the specification.
+floorplan and clock plan in the specification. Every figure below comes from
+the release run, run 12 (``runs/r12-closure.rst``), unless another run is
+named.
+
+Clocks
+======
+
+``core_clk`` (1.0 GHz) and ``fab_clk`` (500 MHz) come from the radio clock
+controller and enter at the south-west corner. The two clocks are
+asynchronous to each other, and every path between them inside the block is
+a synchronized crossing. The SoC balances its clock to the block's clock pins
+with the insertion delay below, which the timing models carry in their
+clock-tree path arcs and in every arc from a clock pin.
+
+.. table:: Clock insertion and skew of the block's own trees, extracted
+
+   ========  ======  =========  ============  =========  ========  ==================
+   clock     corner  registers  mean arrival  insertion  skew      insertion, derated
+   ========  ======  =========  ============  =========  ========  ==================
+   core_clk  SS      15,190     299.2 ps      315.4 ps   54.9 ps   339.7 ps
+   core_clk  FF      15,190     206.2 ps      218.8 ps   37.0 ps   235.0 ps
+   fab_clk   SS      162        95.5 ps       98.0 ps    5.1 ps    106.2 ps
+   fab_clk   FF      162        64.9 ps       67.5 ps    5.4 ps    72.9 ps
+   ========  ======  =========  ============  =========  ========  ==================
+
+Insertion is the latest register arrival from the clock pin, and the mean
+arrival is where the port budgets start. Both are taken midway between the
+early and late arrivals, without the 5% derates. The last column gives the
+late arrival with them. The specification holds each
+domain to 350 ps of insertion and 80 ps of skew at SS. The six SRAM macros are
+clocked 31.9 to 43.9 ps ahead of the mean register arrival at SS.
+
+Port budgets
+============
+
+The budgets in the interface specification are the delays outside the block,
+counted from the mean clock arrival at the block's port registers. The
+hand-off SDC files count them from the clock pins instead, with the measured
+arrivals added (see Views). The table gives the worst slack that sign-off
+measured inside the block at each interface, setup at SS and hold at FF, in
+the functional mode.
+
+.. table:: Budgets and the block's measured slack
+
+   ===================  =====  ========  ========  ===========  ============  ==========  ===========
+   partner              edge   clock     outside   input setup  output setup  input hold  output hold
+   ===================  =====  ========  ========  ===========  ============  ==========  ===========
+   feedback parser      west   core_clk  400 ps    211.7 ps     147.6 ps      11.3 ps     151.4 ps
+   MU scheduler         north  core_clk  450 ps    50.8 ps      39.5 ps       18.9 ps     52.9 ps
+   precoder             east   core_clk  550 ps    28.2 ps      30.8 ps       34.0 ps     43.2 ps
+   AXI4-Lite            south  fab_clk   1.0 ns    598.0 ps     548.3 ps      26.8 ps     89.9 ps
+   scan (functional)    south  both      0.5/1 ns  229.6 ps     184.7 ps      16.5 ps     46.6 ps
+   ===================  =====  ========  ========  ===========  ============  ==========  ===========
+
+The AXI4-Lite input hold is the project's own flat timing under the sign-off
+constraints. Sign-off lists only the worst path of each endpoint, and there
+the AXI4-Lite inputs show 51.6 ps.
+
+Every output leaves a register directly or through the AND gate that holds it
+low during reset. Every input is modelled as driven by BUFx4_ASAP7_75t_L, and
+every output drives 10 fF. No clock-gate enable depends on an input port, so
+every input path ends at a register's data pin. In the shift mode (100 MHz)
+the scan ports have 3.0 ns budgets, and sign-off measured +800.2 ps of setup
+slack there.
+
+Pins
+====
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. Coordinates are from the block's lower-left corner, on a die of
+243.00 x 182.25 um.
+
+.. table:: Pin positions
+
+   ==============================  =====  =====  ======  ==========================
+   ports                           pins   edge   layer   span along the edge (um)
+   ==============================  =====  =====  ======  ==========================
+   ``fb_``                         66     west   M4      y 90.38 to 96.62
+   ``res_``                        66     north  M5      x 117.17 to 125.81
+   ``cmd_``                        34     north  M5      x 117.46 to 242.26
+   ``vec_``                        130    east   M4      y 84.91 to 97.30
+   ``core_clk``, ``fab_clk``,      4      south  M5      x 24.34 to 24.62
+   ``core_rst_n``, ``fab_rst_n``
+   ``s_axil_``                     106    south  M5      x 25.87 to 76.75
+   ``scan_``                       33     south  M5      x 77.81 to 90.67
+   ==============================  =====  =====  ======  ==========================
+
+The exact position of every pin is in the LEF.
+
+Power
+=====
+
+The block's supply pins are the M9 straps of its M8 and M9 mesh: 1.6 um
+wide, VDD and VSS alternating every 4 um across the core. Its signals route
+on M1 to M7, and the LEF blocks M1 to M8 over the whole outline, so the SoC
+routes over the block on M9 only, between the straps.
+
+On the bench's workload at TT, sign-off measured 87.97 mW. The static drop
+inside the block, from the M9 pins at that power with 5 mW for each 256x64
+macro and 8 mW for each 256x128 macro, is 1.18% on VDD and 0.92% on VSS,
+against 3% of the supply. That limit is the block's alone, so the drop of the
+SoC grid up to the M9 pins must come out of the SoC's own share of its
+chip-level limit.
 
 Resets
 ======
@@ -19,112 +121,85 @@ that keeps its own state across the block's reset would lose framing.
 
 ``fab_rst_n`` must be shared with the AXI4-Lite master's port to the block, so
 that no transaction is outstanding across a fab reset. Either reset may be
-asserted alone, at any time, and is released synchronously inside the block.
-Both pins are timed against a 1.0 ns budget.
-
-Clocks
-======
-
-``core_clk`` (1.0 GHz) and ``fab_clk`` (500 MHz) come from the radio clock
-controller and enter at the south-west corner, where both clock pins and both
-reset pins stand on the south edge. The two clocks are asynchronous to each
-other, and every path between them inside the block is a synchronized
-crossing. The block's own tree adds at most 350 ps of insertion delay from the
-corner pin at SS, and the delivered timing models carry it, so the SoC
-balances its clock to the block's pins with that latency.
-
-Port budgets
-============
-
-The budgets in the interface specification are the delays outside the block,
-counted from the mean clock arrival at the block's port registers. With 30 ps
-of setup uncertainty, the block keeps the rest of the period.
-
-.. table:: Share of the period at the ports
-
-   ===================  =====  ==========  ========  ========  ==========
-   partner              edge   clock       outside   inside    period
-   ===================  =====  ==========  ========  ========  ==========
-   feedback parser      west   core_clk    400 ps    570 ps    1.0 ns
-   MU scheduler         north  core_clk    450 ps    520 ps    1.0 ns
-   precoder             east   core_clk    550 ps    420 ps    1.0 ns
-   AXI4-Lite            south  fab_clk     1.0 ns    970 ps    2.0 ns
-   scan (shift mode)    south  both        3.0 ns    6.97 ns   10 ns
-   ===================  =====  ==========  ========  ========  ==========
-
-The precoder's share covers the route across the radio subsystem. Every
-output leaves a register directly or through the AND gate that holds it low
-during reset, and every input is modelled as driven by BUFx4_ASAP7_75t_L, with
-10 fF on every output. The block does not yet meet its own share at
-``vec_valid`` in the latest placement (see the specification, section
-Measurement).
-
-Pins
-====
-
-.. table:: Pin sides
-
-   ================================  ====================================================
-   ports                             edge
-   ================================  ====================================================
-   ``fb_``                           west, above the angle buffer stack
-   ``cmd_``, ``res_``                north
-   ``vec_``                          east, above the Gram buffers
-   clocks and resets                 south, next to the south-west corner
-   ``s_axil_``, ``scan_``            south, between the angle stack and the vector buffers
-   ================================  ====================================================
-
-Pins are on M4 on the west and east edges and on M5 on the north and south
-edges. The positions along each edge are given in the specification, section
-Floorplan.
-
-Power
-=====
-
-The block's supply pins are the M9 straps of its M8 and M9 mesh: 1.6 um
-wide, VDD and VSS alternating every 4 um across the core. Its signals
-route on M1 to M7. The static drop inside the block is held to 3% of the
-supply on each rail, measured from the M9 pins at the workload's power with 5
-mW for each 256x64 macro and 8 mW for each 256x128 macro. That limit is the
-block's alone, so the drop of the SoC grid up to the M9 pins must come out of
-the SoC's own share of its chip-level limit. The measured power and drop go
-into the hand-off report when the first routed run is signed off.
+asserted alone, at any time, and is released through a two-flop synchronizer
+inside the block. Both pins are timed against a 1.0 ns bound and have no hold
+check. A port can take a transfer in the first cycle after its domain's
+synchronized reset is released, on the second or third rising edge after the
+reset pin rises.
 
 Scan
 ====
 
 ``scan_en``, ``scan_in[15:0]`` and ``scan_out[15:0]`` stand on the south edge
-beside the AXI4-Lite pins. There are 16 chains: chains 0 to 14 shift on
-``core_clk`` and chain 15 on ``fab_clk``, both at 100 MHz in the shift mode.
-``scan_en`` opens every clock gate. The chains are built from SDFH flops,
-which have an inverting output, so the test patterns must follow the inversion
-along each chain. The reset synchronizer flops are not on any chain. At the
-latest placement (run 04) the core chains hold 1,007 flops and the fab_clk
-chain 162, so a full load takes 1,007 shift cycles, 10.07 us at 100 MHz.
-The final lengths are fixed at stitching and delivered with the netlist.
+beside the AXI4-Lite pins. ``scan_en`` opens every clock gate. Chains 0 to 14
+shift on ``core_clk`` and chain 15 on ``fab_clk``, both at 100 MHz in the
+shift mode. The chains are built from SDFHx1 flops, whose only output is
+inverting, so each flop inverts the bit it passes on: a bit loaded at
+``scan_in`` reaches ``scan_out`` inverted once for every flop of the chain, and
+a chain of even length returns it unchanged. The reset synchronizer flops are
+on no chain.
+
+.. table:: Scan chains of the final netlist
+
+   =====================  ========  =====  ======================
+   chains                 clock     flops  inversion, in to out
+   =====================  ========  =====  ======================
+   0, 2, 4, 6, 8, 10, 12  core_clk  1,012  none (even length)
+   1, 3, 5, 7, 9, 11, 13  core_clk  1,013  inverted (odd length)
+   14                     core_clk  1,013  inverted (odd length)
+   15                     fab_clk   160    none (even length)
+   =====================  ========  =====  ======================
+
+A full load takes 1,013 shift cycles, 10.13 us at 100 MHz. The flow
+writes the flop order of every chain to ``reports/scan_chains.txt`` beside
+the final database.
 
 Views
 =====
 
+``make views`` builds the views from the final database into
+``build/views``, with a README there that states how the port budgets and the
+timing models are expressed, and then reads each one back with the tool that
+uses it (``scripts/readback.sh``). ``make signoff`` runs it after the
+sign-off run, because the read-back compares the models' port slacks with
+sign-off's port paths.
+
 .. table:: Views handed off
 
-   =====================  ===========================================================
-   view                   contents
-   =====================  ===========================================================
-   GDS                    the routed layout, macros included
-   LEF                    the abstract with pins, obstructions and supply pins
-   Liberty, SS            timing model at SS, 0.63 V, 100 C
-   Liberty, FF            timing model at FF
-   netlist                the final gate-level netlist with scan stitched
-   SDC                    one file for each mode (functional and scan shift)
-   SPEF                   extracted parasitics of the routed block
-   report                 both measured latencies and the register fanout
-   =====================  ===========================================================
+   ==================  ======================================================================
+   file                contents and how it is made
+   ==================  ======================================================================
+   ``mug.gds``         the routed layout, streamed by KLayout from the final DEF with the
+                       standard cells merged; the macros are empty cells of their own names
+   ``mug.lef``         the abstract from ``write_abstract_lef -bloat_occupied_layers``, with
+                       the M9 supply straps as pins and M9 left open between them
+   ``mug_SS.lib``      timing model at SS (0.63 V, 100 C) from ``write_timing_model``, in a
+                       session of its own with the extraction and propagated clocks
+   ``mug_FF.lib``      timing model at FF, made the same way
+   ``mug.v``           the final gate-level netlist with scan stitched, without supplies
+   ``mug_pg.v``        the same netlist with supply pins, fill and taps
+   ``mug.spef``        the extraction of the final routing, one RC set for every corner
+   ``mug_func.sdc``    functional mode, plain SDC with every number resolved
+   ``mug_shift.sdc``   scan shift mode, plain SDC with every number resolved
+   ``mug_report.rst``  both latencies on the RTL and the final netlist, and the register
+                       fanout of the rotation, Gram and inversion pipelines
+   ==================  ======================================================================
 
-``make views`` builds the views from the final database into ``build/views``,
-with a README there that states how the port budgets and the timing models are
-expressed, and then reads each one back with the tool that uses it
-(``scripts/readback.sh``). ``make signoff`` runs it after the sign-off run,
-because the read-back compares the models' port slacks with sign-off's port
-paths. The macro views are typical only, so every figure that rests on them is
-an estimate, and the hand-off report and the timing models mark it as one.
+Estimates
+=========
+
+The SRAM macros have a typical view only, so every figure that rests on
+them is an estimate: the macros' clock-to-output and setup times at SS and FF
+(sign-off carries 10% derates on them in place of the cells' 5%), the hold
+margin of 10 ps or more kept at their inputs, and the 5 and 8 mW taken for
+them in the drop. No port reaches a macro without a register in between, so
+no arc of the timing models depends on a macro. The GDS holds no layout of
+the macros, which the SoC merges by cell name.
+
+The timing models are nominal: ``write_timing_model`` sets the derates
+aside, so they carry neither the 5% on-chip variation nor the 10% on the
+SRAM arcs, and their clock-to-output arcs take the latest path for hold as
+well. Read under the hand-off SDC, they give port slacks better than sign-off's flat
+timing of the same paths, by 23 to 35 ps on input setup, 1 to 5 ps on
+output setup, 13 to 16 ps on input hold and 9 to 70 ps on output hold (``runs/r12-closure.rst``, section
+Views). The SoC applies its own derates to the instance.

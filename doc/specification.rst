@@ -736,7 +736,10 @@ fab_clk. No chain mixes clocks, and none ends on the first stage of a
 synchronizer. The chains are ordered after placement. The core flops are cut
 into 15 stripes of equal count from west to east, and each chain runs north up
 its stripe and back south, so that it starts and ends near the scan pins. In
-run 04 the core chains hold 1,007 flops and the fab_clk chain 162.
+run 12 the core chains hold 1,012 or 1,013 flops and the fab_clk chain 160.
+The ECO stage checks every chain end again on the routed database, following
+each first stage's input through buffers and inverters, and trades a chain's
+last two flops where the end is a first stage.
 ``scan_en`` drives the test enable of every clock gate. Scan
 shift runs at 100 MHz on both clocks, with 3.0 ns input and output budgets on
 the scan ports. The scan ports stand in the RTL with their outputs tied low

@@ -51,6 +51,11 @@ scripts/correlation.tcl         a sign-off endpoint renamed to ``.../SX``      `
 scripts/clock_report.tcl        run 11's final database, with a third clock,   ``clock: FAIL, no register of stray_clk has a``
                                 ``stray_clk`` on ``scan_in[0]``, added to the  ``propagated clock at slow``, exit 1
                                 functional SDC
+scripts/readback.sh             run 11's views with ``fb_valid`` removed from  ``1 ports have no pin on the block:``
+                                ``mug.lef``                                    ``fb_valid``, ``readback: FAIL``, exit 1
+flow/eco.tcl, scan chain ends   run 12's routed database, whose chain 15       ``eco: scan_out[15] ended on the first stage``
+                                ended on ``u_regs/u_fab_sync/first_stage[2]``  ``u_regs/u_fab_sync/first_stage[2]``, and the
+                                                                               chain end was traded
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.

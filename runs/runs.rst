@@ -18,7 +18,10 @@ run  commit     lanes     stage reached     WNS (ps)   TNS (ps)     hold (ps)  o
 08   2866d51    2         GDS, sign-off     +2.6       0            +5.3       0         0        24,271        ``r08-register-names.rst``
 09   00f2b11    2         GDS, sign-off     +5.0       0            +8.2       0         0        24,501        ``r09-full-signoff.rst``
 10   de6983d    2         GDS, sign-off     +3.3       0            +8.8       0         0        24,511        ``r10-signoff-pass.rst``
-11   8b36242    2         GDS, sign-off     +1.0        0            +3.2        0         0        24,456        ``r11-fanout-copies.rst``
+11   8b36242    2         GDS, sign-off     +1.0       0            +3.2       0         0        24,456        ``r11-fanout-copies.rst``
+12a  86895ce    2         GDS, part         --         --           --         0         --       --            ``r12-closure.rst``
+12b  0e410ea    2         GDS, part         --         --           --         0         0        --            ``r12-closure.rst``
+12   3378e32    2         GDS, release      +14.6      0            +10.4      0         0        24,444        ``r12-closure.rst``
 ===  =========  ========  ================  =========  ===========  =========  ========  =======  ============  ===========================
 
 Runs 01, 02 and 06 were made from the working tree between commits, so they name no commit; run 06's record
@@ -29,5 +32,7 @@ and FF, and its DRC column the kit deck's count. The same holds from run 07 on. 
 run 07's last three stages and judged the layout. Run 08 is on a branch (its record says why it is not
 merged). Run 09 is the first full sign-off run of a database that one commit built end to end. Run 10
 rebuilt run 09 from global routing on, with the second slew repair. Run 11 is a clean ``make signoff`` of the
-RTL with three registers copied for the fanout limit. From run 07 on, the area is the standard cells' and the macros', counted on the final database
+RTL with three registers copied for the fanout limit. Runs 12a and 12b are run 12's database up to detailed
+routing with the former and the first new ECO stage, whose sign-off runs were stopped part-way (12b after a
+crossings failure). Run 12 is the release run, signed off with ``--release``. From run 07 on, the area is the standard cells' and the macros', counted on the final database
 without fill and taps.
