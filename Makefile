@@ -92,7 +92,7 @@ $(eval $(call stage,floorplan,$(BUILD)/1_synth.v flow/checks.tcl))
 $(eval $(call stage,scan_replace,$(BUILD)/floorplan.odb))
 $(eval $(call stage,pdn,$(BUILD)/scan_replace.odb flow/checks.tcl))
 $(eval $(call stage,global_place,$(BUILD)/pdn.odb $(SDC)))
-$(eval $(call stage,stitch,$(BUILD)/global_place.odb))
+$(eval $(call stage,stitch,$(BUILD)/global_place.odb flow/chain_ends.tcl))
 $(eval $(call stage,repair,$(BUILD)/stitch.odb $(SDC)))
 $(eval $(call stage,detail,$(BUILD)/repair.odb flow/checks.tcl))
 # The tree stage repairs setup at the slow corner, and the hold stage repairs hold at both corners.
@@ -106,7 +106,7 @@ $(eval $(call stage,droute,$(BUILD)/route.odb))
 # The ECO stage extracts the routed database in a session of its own, repairs slew, setup and hold on that extraction
 # by sizing and buffering, and routes the changed nets again. It then extracts its own result into eco.spef, which
 # the later timing reports read.
-$(eval $(call stamp,eco,flow/eco.tcl flow/extract.tcl flow/load.tcl $(BUILD)/droute.odb $(SDC)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/chain_ends.tcl flow/extract.tcl flow/load.tcl $(BUILD)/droute.odb $(SDC)))
 $(BUILD)/eco.odb: $(BUILD)/stamps/eco.md5
 	$(call openroad,STAGE=droute,flow/extract.tcl,extract)
 	$(call openroad,CORNERS="slow fast",flow/eco.tcl,eco)

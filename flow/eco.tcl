@@ -6,6 +6,12 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 
+# scan chain ends
+# The stitch stage keeps every chain end off a synchronizer's first stage, and nothing later edits a chain. A chain
+# that ends on one stops the build here, before any repair.
+source [file join [file dirname [info script]] chain_ends.tcl]
+check_chain_ends $block
+
 # margins over the stage's own extraction
 # On run 11 this extraction read hold within 0.4 ps of sign-off on the 20 worst endpoints, and setup 6.8 ps better,
 # all of it at clock-gate enables timed from a flow-only clock that is gone since. The setup margin covers that
@@ -72,104 +78,6 @@ set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-
-# scan chain ends
-# No chain may end on a synchronizer's first stage. flow/stitch.tcl knows a first stage by the flop that drives its D
-# pin, but scan replacement leaves an inverter between the stages of the register unit's synchronizers, and run 12
-# ended chain 15 on one. Here the source of D is followed through buffers and inverters. A chain that ends on a first
-# stage trades its last two flops, and the nets of the three pins that move are routed again below. The trade
-# follows the repairs, because repair_timing refuses parasitics that an edit of the database has left stale
-# (EST-0104).
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {![llength [$net getBTerms]]} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            error "eco: clock net [$net getName] has no driver"
-        }
-        set cell [$driver getInst]
-        set input [$cell findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$cell findITerm A]
-        }
-        set net [$input getNet]
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
-proc first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    while {1} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set source [$driver getInst]
-        set master [[$source getMaster] getName]
-        if {[string match DFF* $master]} {
-            return 1
-        }
-        if {[string match SDF* $master]} {
-            return [expr {[clock_root $source] ne [clock_root $inst]}]
-        }
-        if {![regexp {^(BUF|INV|HB)} $master]} {
-            return 0
-        }
-        set net [[$source findITerm A] getNet]
-    }
-}
-
-set reordered 0
-foreach port [$block getBTerms] {
-    if {![string match {scan_out*} [$port getName]]} continue
-
-    # last flop, behind the port's buffers
-    set load $port
-    set net [$port getNet]
-    while {1} {
-        set driver [driver_of $net]
-        set cell [$driver getInst]
-        if {[string match SDF* [[$cell getMaster] getName]]} break
-        set load [$cell findITerm A]
-        set net [$load getNet]
-    }
-    set last $cell
-    if {![first_stage $last]} continue
-
-    # the flop before it, straight on its scan input
-    set last_in [[$last findITerm SI] getNet]
-    set previous [[driver_of $last_in] getInst]
-    if {![string match SDF* [[$previous getMaster] getName]] || [first_stage $previous]} {
-        error "eco: [$port getName] ends on the first stage [$last getName], and the flop before it cannot take its place"
-    }
-    set previous_in [[$previous findITerm SI] getNet]
-    set last_out [[$last findITerm QN] getNet]
-
-    # ... previous, last, port becomes ... last, previous, port
-    [$last findITerm SI] disconnect
-    [$last findITerm SI] connect $previous_in
-    [$previous findITerm SI] disconnect
-    [$previous findITerm SI] connect $last_out
-    if {$load eq $port} {
-        $port disconnect
-        $port connect $last_in
-    } else {
-        $load disconnect
-        $load connect $last_in
-    }
-    puts "eco: [$port getName] ended on the first stage [$last getName], now on [$previous getName]"
-    incr reordered
-}
-puts "eco: $reordered chain ends moved off a synchronizer first stage"
 
 # legalization of new and resized cells
 # Every other cell is locked, so that its pins and wires stay where they are.

@@ -49,18 +49,12 @@ if {[dict size $flops] != 2} {
 }
 
 # synchronizer first stages
-# A flop whose D comes straight from a flop on the other clock is a first stage. No chain may end on one.
+source [file join [file dirname [info script]] chain_ends.tcl]
 set first_stages {}
 foreach clock {core_clk fab_clk} {
     foreach inst [dict get $flops $clock] {
-        foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set source [$iterm getInst]
-            if {[info exists clock_of_inst($source)] && $clock_of_inst($source) ne $clock} {
-                lappend first_stages $inst
-            } elseif {[string match DFF* [[$source getMaster] getName]]} {
-                lappend first_stages $inst
-            }
+        if {[first_stage $inst]} {
+            lappend first_stages $inst
         }
     }
 }
@@ -163,5 +157,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
         [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report
+check_chain_ends $block
 
 write_db $build/stitch.odb

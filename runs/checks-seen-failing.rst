@@ -53,9 +53,13 @@ scripts/clock_report.tcl        run 11's final database, with a third clock,   `
                                 functional SDC
 scripts/readback.sh             run 11's views with ``fb_valid`` removed from  ``1 ports have no pin on the block:``
                                 ``mug.lef``                                    ``fb_valid``, ``readback: FAIL``, exit 1
-flow/eco.tcl, scan chain ends   run 12's routed database, whose chain 15       ``eco: scan_out[15] ended on the first stage``
-                                ended on ``u_regs/u_fab_sync/first_stage[2]``  ``u_regs/u_fab_sync/first_stage[2]``, and the
-                                                                               chain end was traded
+flow/eco.tcl, scan chain ends   run 12's routed database, whose chain 15       ``scan chains end on a synchronizer first``
+                                ended on ``u_regs/u_fab_sync/first_stage[2]``  ``stage: scan_out[15] on``
+                                                                               ``u_regs/u_fab_sync/first_stage[2]``,
+                                                                               the stage stops before any repair, exit 1
+flow/chain_ends.tcl             run 12's stitched database, read by the        the same message, exit 1; the stitch stage
+                                stitch stage's chain end check                 of this commit ends chain 15 on
+                                                                               ``u_regs/status_shadow[21]``
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.
