@@ -56,6 +56,48 @@ proc branch_of {net} {
     return $branch
 }
 
+# cells from the root to a register's clock pin, each with the pin at its output and the edge there
+proc clock_path {iterm edge} {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set cells [linsert $cells 0 [list [$inst getName] [$driver getName] $edge]]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            if {[string match INV* $master]} {
+                set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+            }
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return $cells
+}
+
+proc middle_arrival {pin_name edge clock corner} {
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set found {}
+        dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+            if {[lrange $key 0 1] eq [list $clock $corner]} {
+                lappend found [sta::time_sta_ui $time]
+            }
+        }
+        if {![llength $found]} {
+            return ""
+        }
+        lappend times [tcl::mathfunc::$side {*}$found]
+    }
+    return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
+}
+
 proc record {key time} {
     global times
     set before [expr {[dict exists $times {*}$key] ? [dict get $times {*}$key] : {}}]
@@ -64,6 +106,8 @@ proc record {key time} {
 
 # register clock pins, then the macros' clock pins
 set times {}
+set leaves {}
+set depths {}
 sta::worst_slack_cmd max
 set macros [::clock_arrival::macros]
 set found 0
@@ -72,7 +116,11 @@ foreach pin [sta::all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
-    set branch [branch_of [sta::sta_to_db_net [$pin net]]]
+    set net [sta::sta_to_db_net [$pin net]]
+    set branch [branch_of $net]
+    set driver [$net getFirstOutput]
+    dict set leaves [sta::get_full_name $pin] [list [expr {$driver eq "NULL" ? [$net getName] : [[$driver getInst] getName]}] \
+        [sta::sta_to_db_pin $pin] $edge]
     foreach side {max min} {
         dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
             lassign $key clock corner
@@ -129,6 +177,8 @@ dict for {clock by_corner} $times {
         set domain_middle {}
         set domain_late {}
         set branch_lines {}
+        set registers {}
+        set branch_ends {}
         dict for {branch pins} [dict get $kinds register] {
             set middle {}
             set late {}
@@ -137,7 +187,9 @@ dict for {clock by_corner} $times {
                 set late_time [tcl::mathfunc::max {*}[dict get $sides max]]
                 lappend middle [expr {($early_time + $late_time) / 2}]
                 lappend late $late_time
+                lappend registers [list $name [lindex $middle end] $branch]
             }
+            dict set branch_ends $branch [list [tcl::mathfunc::min {*}$middle] [tcl::mathfunc::max {*}$middle]]
             lappend domain_middle {*}$middle
             lappend domain_late {*}$late
             set skew [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]
@@ -168,6 +220,105 @@ dict for {clock by_corner} $times {
                     puts [format "macro: %s at %s, %.1f ps, %.1f ps ahead of the mean register arrival" $name $corner $time [expr {$domain_mean - $time}]]
                 }
             }
+        }
+
+        # branches and leaves that set the skew
+        set registers [lsort -real -index 1 $registers]
+        lassign [lindex $registers 0] earliest_pin earliest_time earliest_branch
+        lassign [lindex $registers end] latest_pin latest_time latest_branch
+        set without {}
+        if {[dict size $branch_ends] > 1} {
+            dict for {branch ends} $branch_ends {
+                set others [dict remove $branch_ends $branch]
+                set low [tcl::mathfunc::min {*}[lmap {name ends} $others {lindex $ends 0}]]
+                set high [tcl::mathfunc::max {*}[lmap {name ends} $others {lindex $ends 1}]]
+                lappend without [format "%s %.1f" $branch [expr {$high - $low}]]
+            }
+        }
+        puts [format "extremes: %s at %s, latest %.1f ps in %s, earliest %.1f ps in %s, skew without a branch: %s" $clock $corner \
+            $latest_time $latest_branch $earliest_time $earliest_branch [expr {[llength $without] ? "[join $without {, }] ps" : "one branch only"}]]
+
+        # A register's leaf is the cell driving its clock pin: a gate clone, a free buffer or a tree buffer.
+        set leaf_times {}
+        foreach register $registers {
+            lassign $register name time branch
+            dict lappend leaf_times $branch [lindex [dict get $leaves $name] 0] $time
+        }
+        dict for {branch ends} $branch_ends {
+            set pairs [dict get $leaf_times $branch]
+            set spreads {}
+            foreach {leaf time} $pairs {
+                dict lappend spreads $leaf $time
+            }
+            set widest {}
+            set last {}
+            dict for {leaf values} $spreads {
+                set spread [expr {[lindex $values end] - [lindex $values 0]}]
+                if {![llength $widest] || $spread > [lindex $widest 1]} {
+                    set widest [list $leaf $spread]
+                }
+                if {$last eq "" || [lindex $values end] >= [lindex [dict get $spreads $last] end]} {
+                    set last $leaf
+                }
+            }
+            set first [lindex [dict keys $spreads] 0]
+            puts [format "  leaves of %s: %d, earliest %s (%d registers, %.1f to %.1f ps), latest %s (%d registers, %.1f to %.1f ps), widest %s %.1f ps" \
+                $branch [dict size $spreads] \
+                $first [llength [dict get $spreads $first]] [lindex [dict get $spreads $first] 0] [lindex [dict get $spreads $first] end] \
+                $last [llength [dict get $spreads $last]] [lindex [dict get $spreads $last] 0] [lindex [dict get $spreads $last] end] \
+                {*}$widest]
+        }
+
+        # A leaf hung one tree level higher than the rest stands about one buffer delay early.
+        set by_depth {}
+        foreach register $registers {
+            lassign $register name time branch
+            lassign [dict get $leaves $name] leaf iterm edge
+            if {![dict exists $depths $leaf]} {
+                dict set depths $leaf [llength [clock_path $iterm $edge]]
+            }
+            dict lappend by_depth [dict get $depths $leaf] [list $leaf $time]
+        }
+        set text {}
+        foreach depth [lsort -integer [dict keys $by_depth]] {
+            set entries [dict get $by_depth $depth]
+            set leaf_count [llength [lsort -unique [lmap entry $entries {lindex $entry 0}]]]
+            lappend text [format "%d cells, %d leaves, %d registers, %.1f to %.1f ps" $depth $leaf_count [llength $entries] \
+                [lindex $entries 0 1] [lindex $entries end 1]]
+        }
+        puts "  depth: [join $text {; }]"
+
+        set paths {}
+        foreach {label name} [list latest $latest_pin earliest $earliest_pin] {
+            lassign [dict get $leaves $name] leaf iterm edge
+            set path {}
+            foreach cell [clock_path $iterm $edge] {
+                lassign $cell inst output output_edge
+                lappend path $inst [middle_arrival $output $output_edge $clock $corner]
+            }
+            dict set paths $label $path
+        }
+        puts [format "pair: %s at %s, latest %s %.1f ps in %s at leaf %s, earliest %s %.1f ps in %s at leaf %s" $clock $corner \
+            $latest_pin $latest_time $latest_branch [lindex [dict get $leaves $latest_pin] 0] \
+            $earliest_pin $earliest_time $earliest_branch [lindex [dict get $leaves $earliest_pin] 0]]
+        foreach label {latest earliest} time [list $latest_time $earliest_time] pin [list $latest_pin $earliest_pin] {
+            set text [lmap {inst arrival} [dict get $paths $label] {
+                format "%s %s" $inst [expr {$arrival eq "" ? "-" : [format %.1f $arrival]}]
+            }]
+            puts [format "  %s: %s, %s %.1f" $label [join $text {, }] $pin $time]
+        }
+        set shared 0
+        foreach {inst arrival} [dict get $paths latest] {other other_arrival} [dict get $paths earliest] {
+            if {$inst ne $other} break
+            incr shared
+        }
+        lassign [lrange [dict get $paths latest] [expr {2 * $shared - 2}] [expr {2 * $shared - 1}]] split_cell split_time
+        if {$shared && $split_time ne ""} {
+            puts [format "  split: after %s at %.1f ps, latest side +%.1f ps over %d cells, earliest side +%.1f ps over %d cells" \
+                $split_cell $split_time [expr {$latest_time - $split_time}] [expr {[llength [dict get $paths latest]] / 2 - $shared}] \
+                [expr {$earliest_time - $split_time}] [expr {[llength [dict get $paths earliest]] / 2 - $shared}]]
+        } else {
+            puts "  split: no shared clock cell with an arrival"
         }
     }
 }
