@@ -420,6 +420,11 @@ gives its result two cycles after issue, and a factor or term unit three.
    54        ``snr_valid``
    ========  ========================================================================
 
+The SNRs of users 3, 0, 1 and 2 are registered in phases 1, 2, 3 and 3 of the
+5-cycle period, and the reduction takes them only in the ``snr_valid`` cycle,
+which is phase 4. The holds of users 1 and 2 are therefore read exactly one
+cycle after they load, and their load enables make no difference to a result.
+
 Each pivot step takes 11 cycles: 6 for the reciprocal, 3 for a factor and 2
 for a Schur update. Because 11 is one more than a multiple of the 5-cycle
 period, the four pivots fall on four different phases of R0, of factor units A
@@ -463,6 +468,15 @@ fixed-latency pipeline. Ingest and the reconstruction start no access that
 their output cannot take, the Gram unit starts a group only on a free Gram
 buffer, and the inversion starts a group only when the result queue has room
 for its result.
+
+The room is counted over the groups in the inversion, the results in the queue
+and the group waiting at the handover, and is two. A group waits at the
+handover with none of the others only while the inversion is idle, and then
+only until phase 4 of the schedule. That is two cycles, because the inversion's
+clock stops in phase 3 after a group's last result, or up to five after a
+reset, when the other Gram buffer is still filling. Results leave the queue one
+message, or three cycles, apart, so a second full Gram buffer never finds room
+while the first waits.
 
 Memories
 ========
@@ -721,7 +735,11 @@ The core synchronizer is placed at the centre of the core, because its output
 holds the ready and valid outputs of three edges low in reset, and those gates
 stand beside their pins.
 The synchronized reset forces every clock gate of its domain open, so that the
-reset reaches every register even when the unit is idle. Each domain's
+reset reaches every register even when the unit is idle. At the reduction the
+forced gate cannot be seen at the ports. Its clock also runs while any
+of its valid bits is set, so a reset always clears them, and the sums, minima
+and result word that an idle reduction keeps are overwritten by the next
+group's tone 0 and by its finish before they are read. Each domain's
 reset state is also synchronized into the other domain. What a reset of one
 domain alone does at the ports is given in the interface specification,
 section Resets.

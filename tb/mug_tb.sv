@@ -1419,6 +1419,17 @@ module mug_tb;
     res_ready_percent = 100;
     for (int size = 1; size <= 4; size++) issue_evaluate(-1, '0, size, size);
     wait_idle();
+
+    // two results held at the port while both Gram buffers fill, then taken back to back
+    ready_manual = 1'b1;
+    for (int trial = 0; trial < 2; trial++) begin
+      res_ready = 1'b0;
+      for (int group = 0; group < 4; group++) issue_evaluate(-1, '0, 1, trial + 1);
+      wait_cycles(1500);
+      res_ready = 1'b1;
+      wait_idle();
+    end
+    ready_manual = 1'b0;
     check_counters();
   endtask
 
@@ -1584,6 +1595,7 @@ module mug_tb;
 
   task automatic test_core_reset();
     logic [31:0] data;
+    longint latency;
     logic [31:0] word;
     logic [1:0] response;
     bit aborted;
@@ -1680,6 +1692,33 @@ module mug_tb;
     ready_manual = 1'b0;
     wait_idle();
     check_counters();
+
+    // mid-reduction, with the first result after release checked
+    // The reset is moved through the five cycles between SNR samples, so it lands both on a sample
+    // and between samples, where the reduction's clock is gated off. On an idle block the inversion
+    // takes a waiting group within one 5-cycle period, so the latency may differ by 4 cycles at most.
+    load_stations(8'hFF, DATA_A, 0);
+    check_counters();
+    issue_evaluate(-1, '0, 4, 4);
+    wait_idle();
+    latency = header_cycles[$] - last_accept_cycle;
+    for (int trial = 0; trial < 5; trial++) begin
+      issue_evaluate(-1, '0, 4, 4);
+      wait_cycles(int'(latency) - 100 + trial);
+      if (result_queue.size() != 1 || result_beat != 0) fail("bench: the mid-reduction reset came after the result");
+      assert_core_reset();
+      wait_cycles(10);
+      release_core_reset();
+      load_stations(8'hFF, DATA_A, 0);
+      check_counters();
+      issue_evaluate(-1, '0, 4, 4);
+      wait_idle();
+      if (groups_count != 1) fail($sformatf("%0d results from one evaluate after a mid-reduction reset", groups_count));
+      if (header_cycles[$] - last_accept_cycle > latency + 4 || header_cycles[$] - last_accept_cycle < latency - 4) begin
+        fail($sformatf("evaluate latency %0d after a mid-reduction reset, %0d before it",
+                       header_cycles[$] - last_accept_cycle, latency));
+      end
+    end
 
     // an action cut by a core reset is not done again after release
     load_stations(8'hFF, DATA_A, 0);
