@@ -173,9 +173,11 @@ sign-off's port paths.
                        standard cells merged; the macros are empty cells of their own names
    ``mug.lef``         the abstract from ``write_abstract_lef -bloat_occupied_layers``, with
                        the M9 supply straps as pins and M9 left open between them
-   ``mug_SS.lib``      timing model at SS (0.63 V, 100 C) from ``write_timing_model``, in a
-                       session of its own with the extraction and propagated clocks
-   ``mug_FF.lib``      timing model at FF, made the same way
+   ``mug_SS_max.lib``  timing model at SS (0.63 V, 100 C) for setup, from ``write_timing_model``
+                       with the extraction and propagated clocks, shifted to the flat timing
+   ``mug_SS_min.lib``  timing model at SS for hold, with early clock-to-output arcs
+   ``mug_FF_max.lib``  timing model at FF for setup, made the same way
+   ``mug_FF_min.lib``  timing model at FF for hold, made the same way
    ``mug.v``           the final gate-level netlist with scan stitched, without supplies
    ``mug_pg.v``        the same netlist with supply pins, fill and taps
    ``mug.spef``        the extraction of the final routing, one RC set for every corner
@@ -196,10 +198,40 @@ them in the drop. No port reaches a macro without a register in between, so
 no arc of the timing models depends on a macro. The GDS holds no layout of
 the macros, which the SoC merges by cell name.
 
-The timing models are nominal: ``write_timing_model`` sets the derates
-aside, so they carry neither the 5% on-chip variation nor the 10% on the
-SRAM arcs, and their clock-to-output arcs take the latest path for hold as
-well. Read under the hand-off SDC, they give port slacks better than sign-off's flat
-timing of the same paths, by 23 to 35 ps on input setup, 1 to 5 ps on
-output setup, 13 to 16 ps on input hold and 9 to 70 ps on output hold (``runs/r12-closure.rst``, section
-Views). The SoC applies its own derates to the instance.
+Each corner has two timing models. ``write_timing_model`` sets the derates
+aside and times each output on its latest clock-to-output path, so its raw
+model reads the ports better than sign-off's flat timing. ``make views``
+therefore times every port of the flat block under ``mug_func.sdc`` with
+sign-off's derates, reads the raw model into a one-instance wrapper under the
+same budgets, and shifts the tables of every port that the model reads better
+by the difference. The setup and hold constraints of the inputs move in both
+libraries, and the clock-to-output delays of the outputs move later in the
+``_max`` library and earlier in the ``_min`` library. On run 12's database
+the shifts were these, smallest to largest over the ports, in ps:
+
+.. table:: Shifts of the timing models, run 12
+
+   ======  ============  ============  ============  =============
+   corner  input setup   input hold    output setup  output hold
+   ======  ============  ============  ============  =============
+   SS      12.9 to 35.0  5.6 to 27.9   13.3 to 41.3  30.1 to 326.3
+   FF      9.5 to 20.4   2.5 to 17.8   6.0 to 29.2   18.6 to 270.6
+   ======  ============  ============  ============  =============
+
+The resets ``core_rst_n`` and ``fab_rst_n`` are left out of the table. Their
+bound is the 1000 ps ``set_max_delay`` from the port, which the models hold
+as a setup arc, moved by 56 to 291 ps. The largest output hold shifts are
+those of the handshake outputs (``res_valid``, ``vec_valid``), whose earliest
+path from the clock is far shorter than their latest.
+
+The models therefore carry the derates, and the SoC must set none on the
+instance. At each corner it must read the ``_max`` library with
+``read_liberty -max`` and the ``_min`` library with ``read_liberty -min``.
+A tool that reads only the ``_max`` library times output hold on the latest
+path, which is optimistic. The shifts are constant over each table and were
+measured at one operating point, that of ``mug_func.sdc``: a
+``BUFx4_ASAP7_75t_L`` driver with an ideal input edge on every input, 10 fF on
+every output, and its port budgets. At another driver or load the arcs follow
+the raw model's slope, on which no derate is carried. The read-back fails if
+either model reads the setup or hold of any port more than 1 ps better than
+the flat block at SS or FF.

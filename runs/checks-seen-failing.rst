@@ -53,6 +53,13 @@ scripts/clock_report.tcl        run 11's final database, with a third clock,   `
                                 functional SDC
 scripts/readback.sh             run 11's views with ``fb_valid`` removed from  ``1 ports have no pin on the block:``
                                 ``mug.lef``                                    ``fb_valid``, ``readback: FAIL``, exit 1
+scripts/readback.sh, models     run 12's raw models from write_timing_model    ``the models read 3104 port checks more than``
+                                in place of all four delivered libraries       ``1 ps better than the flat block``, first
+                                                                               ``SS setup output vec_data[110]: openroad``
+                                                                               ``289.2, flat 263.3``, exit 1
+scripts/readback.sh, budgets    the SS -max budget of ``res_valid`` loosened   ``SS setup output res_valid: openroad 56.1,``
+                                by 3 ps, with the flat slacks made to match    ``flat under the project's budgets 53.1``,
+                                                                               exit 1
 flow/eco.tcl, scan chain ends   run 12's routed database, whose chain 15       ``scan chains end on a synchronizer first``
                                 ended on ``u_regs/u_fab_sync/first_stage[2]``  ``stage: scan_out[15] on``
                                                                                ``u_regs/u_fab_sync/first_stage[2]``,

@@ -8,7 +8,13 @@ if {$tool eq "openroad"} {
     read_lef $views/mug.lef
 }
 read_liberty $::env(DRIVER_LIB)
-read_liberty $views/mug_$corner.lib
+# The late library times setup and the early one hold. LIBERTY names a single library instead, the raw model.
+if {[info exists ::env(LIBERTY)]} {
+    read_liberty $::env(LIBERTY)
+} else {
+    read_liberty -max $views/mug_${corner}_max.lib
+    read_liberty -min $views/mug_${corner}_min.lib
+}
 read_verilog $::env(WRAPPER)
 link_design mug_wrapper
 
@@ -83,32 +89,43 @@ proc interface {name} {
     }
     return ""
 }
-set side [dict get {SS max FF min} $corner]
+
+set slacks [open $::env(OUT)/wrapper_${tool}_$corner.slacks w]
 set ports [open $::env(OUT)/wrapper_${tool}_$corner.ports w]
 foreach {direction end} {input from output to} {
     set groups {}
     foreach port [get_ports -filter "direction == $direction" *] {
+        if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
         set name [get_full_name $port]
-        if {[interface $name] ne ""} {
-            dict lappend groups [interface $name] $port
-        }
-    }
-    dict for {interface members} $groups {
-        set worst {}
-        foreach path [find_timing_paths -$end $members -path_delay $side -group_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
+        foreach side {max min} {
+            set worst {}
+            foreach path [find_timing_paths -$end $port -path_delay $side -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            puts $slacks [format "%s %s %s %s" $name $direction $side [expr {$worst eq "" ? "none" : [format %.3f $worst]}]]
+            if {[interface $name] ne "" && $worst ne ""} {
+                set key "[interface $name] $side"
+                if {![dict exists $groups $key] || $worst < [dict get $groups $key]} {
+                    dict set groups $key $worst
+                }
             }
         }
-        if {$worst eq ""} {
-            puts "readback: $tool $corner FAIL, no $side path at the $interface ${direction}s"
-            set failed 1
-            continue
+    }
+    foreach interface {parser scheduler precoder axi scan} {
+        foreach side {max min} {
+            if {![dict exists $groups "$interface $side"]} {
+                puts "readback: $tool $corner FAIL, no $side path at the $interface ${direction}s"
+                set failed 1
+                continue
+            }
+            puts $ports [format "%s %s %s %.1f" $interface $direction $side [dict get $groups "$interface $side"]]
         }
-        puts $ports [format "%s %s %s %.1f" $interface $direction $side $worst]
     }
 }
+close $slacks
 close $ports
-puts "readback: $tool $corner, worst port slacks in $::env(OUT)/wrapper_${tool}_$corner.ports"
+puts "readback: $tool $corner, port slacks in $::env(OUT)/wrapper_${tool}_$corner.slacks"
 exit $failed

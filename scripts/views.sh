@@ -107,11 +107,38 @@ done
 
 # timing models
 # write_timing_model adds a port's driving cell into every arc that starts there, the clock port's into every arc, so
-# the models are written without the driving cells.
+# the models are written without the driving cells. The flat port slacks are then taken with them.
 grep -v '^set_driving_cell' "$views/mug_func.sdc" > "$work/func_model.sdc"
-session liberty_SS views_liberty CORNERS=slow VIEWS=$views SDC=$work/func_model.sdc
-session liberty_FF views_liberty CORNERS=fast VIEWS=$views SDC=$work/func_model.sdc
+grep '^set_driving_cell' "$views/mug_func.sdc" > "$work/func_drivers.sdc"
+session liberty_SS views_liberty CORNERS=slow WORK=$work SDC=$work/func_model.sdc DRIVERS=$work/func_drivers.sdc
+session liberty_FF views_liberty CORNERS=fast WORK=$work SDC=$work/func_model.sdc DRIVERS=$work/func_drivers.sdc
 finish
+
+# budgets no looser than the project's
+python3 scripts/views_budgets.py "$views/mug_func.sdc" "$work" "$work/budgets.txt"
+
+# raw models in the wrapper
+# The instance is read without derates, the way the SoC must read the delivered models.
+awk -f scripts/wrapper.awk "$views/mug.v" > "$work/wrapper.v"
+awk -f scripts/budgets.awk "$views/mug_func.sdc" > "$work/budgets.sdc"
+platform=${PLATFORM_DIR:?}
+for corner in SS FF; do
+    mkdir -p "$work/model_$corner"
+    if ! env VIEWS="$views" CORNER=$corner OUT="$work/model_$corner" WRAPPER="$work/wrapper.v" BUDGETS="$work/budgets.sdc" \
+        LIBERTY="$work/mug_${corner}_raw.lib" \
+        DRIVER_LIB="$(ls "$platform"/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_2*.lib* | sort | head -n 1)" \
+        sta -no_init -no_splash -exit scripts/readback_wrapper.tcl > "$work/model_$corner.log" 2>&1; then
+        echo "views: the raw $corner model did not read back, see $work/model_$corner.log" >&2
+        exit 1
+    fi
+done
+
+# shifted models
+for corner in SS FF; do
+    python3 scripts/views_shift.py $corner "$work/mug_${corner}_raw.lib" "$work/flat_$corner.slacks" \
+        "$work/model_$corner/wrapper_sta_$corner.slacks" "$views/mug_${corner}_max.lib" "$views/mug_${corner}_min.lib" \
+        "$work/shift_$corner.txt"
+done
 
 # notes
 arrival() {
@@ -120,16 +147,35 @@ arrival() {
 reference() {
     awk -v clock="$2" '$1 == clock && $2 == "max" { print $4 }' "$work/func_$1.offsets"
 }
-estimates=$(grep -c '/\* estimate:' "$views/mug_SS.lib" || true)
+estimates=$(grep -c '/\* estimate:' "$views/mug_SS_max.lib" || true)
 if [ "$estimates" -eq 0 ]; then
     estimate_text="The SRAM views are typical only, but every macro pin is registered inside the block, so no arc
-starts or ends at a macro and neither model rests on those views. The library comment of each model says so,
+starts or ends at a macro and no model rests on those views. The library comment of each model says so,
 and a port whose arcs did would carry an \"estimate\" comment."
 else
     estimate_text="The SRAM views are typical only, so the $estimates ports whose paths start or end at a macro carry an
-\"estimate\" comment in both models, and the library comment says so."
+\"estimate\" comment in every model, and the library comment says so."
 fi
+tightened() {
+    awk 'FNR > 1 { count++; if ($3 > largest) largest = $3 }
+        END { printf "%d budgets by up to %.2f ps", count, largest }' "$work/budgets.txt"
+}
 rule="========  ======  ==========================================================================================  ========"
+shift_rule="======  ==============  ==============  ==============  =============="
+shifts() {
+    awk 'FNR > 1 && $6 > 0 {
+            key = $2 " " $3
+            if (!(key in low) || $6 < low[key]) low[key] = $6
+            if ($6 > high[key]) high[key] = $6
+        }
+        END {
+            split("input max,input min,output max,output min", keys, ",")
+            for (index_ = 1; index_ <= 4; index_++) {
+                key = keys[index_]
+                printf "  %-14s", (key in low) ? sprintf("%.1f to %.1f", low[key], high[key]) : "none"
+            }
+        }' "$work/shift_$1.txt" | sed 's/ *$//'
+}
 {
     cat << EOF
 mug hand-off views, run $run
@@ -143,8 +189,10 @@ file                contents
 ==================  =============================================================================
 mug.gds             routed layout with the standard cells merged in
 mug.lef             abstract: signal pins, the M9 supply pins, obstructions
-mug_SS.lib          timing model at SS (0.63 V, 100 C), functional mode
-mug_FF.lib          timing model at FF, functional mode
+mug_SS_max.lib      timing model at SS (0.63 V, 100 C), functional mode, late arcs for setup
+mug_SS_min.lib      timing model at SS, functional mode, early arcs for hold
+mug_FF_max.lib      timing model at FF, functional mode, late arcs for setup
+mug_FF_min.lib      timing model at FF, functional mode, early arcs for hold
 mug.v               gate-level netlist with scan stitched, without supplies, fill and taps
 mug_pg.v            gate-level netlist with supply pins and every cell
 mug.spef            extracted parasitics of the routed block
@@ -185,37 +233,88 @@ $(for clock in core_clk fab_clk; do
 done)
 $rule
 
-A -max value therefore holds exactly for setup at SS and a -min value for hold at FF, which are the
-checks that bind at the ports. For setup at FF the input budgets are pessimistic and the output budgets
-optimistic by the difference of the two corners' arrivals (about 100 ps on core_clk), and the reverse holds
-for hold at SS. Clocks are propagated. The scan enable is held by case analysis as in sign-off: low in the functional mode, high in the shift
+A -max value therefore holds for setup at SS and a -min value for hold at FF, which are the checks that
+bind at the ports. The timer credits a port path with the part of the reference register's clock path that
+the two share, a credit that a budget from the clock pin cannot carry, so mug_func.sdc is then tightened
+port by port: each budget that reads a better slack at its corner than the project's constraints do is
+moved by the difference. work/budgets.txt lists the ports moved, $(tightened).
+
+For setup at FF the input budgets are pessimistic and the output budgets optimistic by the difference of the
+two corners' arrivals (about 100 ps on core_clk), and the reverse holds for hold at SS. Clocks are propagated. The scan enable is held by case analysis as in sign-off: low in the functional mode, high in the shift
 mode.
 
 Timing models
 -------------
 
-write_timing_model made each model in a session of its own, from the final database with mug.spef, the
-functional constraints without their driving cells and propagated clocks. Every arc counts from the block's
-clock pin, so the clock insertion that the SoC must balance is inside the arcs, and the clock-tree path arcs
-of core_clk and fab_clk give it on its own. The port delays of mug_func.sdc apply to the model's pins unchanged,
-since both count from the clock pins.
+write_timing_model made a raw model at each corner in a session of its own, from the final database with
+mug.spef, the functional constraints without their driving cells and propagated clocks. Every arc counts from
+the block's clock pin, so the clock insertion that the SoC must balance is inside the arcs, and the clock-tree
+path arcs of core_clk and fab_clk give it on its own. The port delays of mug_func.sdc apply to the model's pins
+unchanged, since both count from the clock pins.
 
-The arcs are nominal: write_timing_model sets the constraints' derates aside, so the models carry neither the
-5% on-chip variation nor the 10% on the SRAM arcs, and the SoC's own derates apply to the instance. Its
-clock-to-output arcs take the latest path for hold as well. $estimate_text
+write_timing_model sets the constraints' derates aside and gives every output one clock-to-output arc, timed
+on the latest path. The raw model therefore reads the ports better than the flat block. The same session timed
+every port of the flat block under mug_func.sdc with its driving cells and loads and with sign-off's derates
+(5% on every cell and net, 10% on the SRAM arcs). The raw model was then read into a one-instance wrapper under
+the same budgets, without derates, and every port that it read better than the flat block was moved by the
+difference:
+
+- setup constraint tables of inputs later, and hold constraint tables of inputs larger, in both libraries
+- clock-to-output tables of outputs later in the _max library, for output setup
+- clock-to-output tables of outputs earlier in the _min library, for output hold
+
+The clock-tree path arcs and the transition tables are left as written. The shifts in ps, smallest to largest
+over the ports moved, are listed per port in work/shift_SS.txt and work/shift_FF.txt. The input setup column
+includes core_rst_n and fab_rst_n, whose bound is the 1000 ps set_max_delay from the port:
+
+$shift_rule
+corner  input setup     input hold      output setup    output hold
+$shift_rule
+SS    $(shifts SS)
+FF    $(shifts FF)
+$shift_rule
+
+The shifts are constant over each table, so they hold exactly at the operating point at which they were
+measured: a BUFx4_ASAP7_75t_L driver with an ideal input edge on every input, a 10 fF load on every output, the
+port delays of mug_func.sdc and the block's own clock tree. At another driver or load, the arcs keep the
+nominal slope of the raw model, and the derates on that difference are not carried.
+
+The models carry the derates, so the SoC must set no derate on the instance. At each corner the SoC must read
+both libraries, the late one for setup and the early one for hold, for example in OpenSTA or OpenROAD::
+
+    read_liberty -corner ss -max mug_SS_max.lib
+    read_liberty -corner ss -min mug_SS_min.lib
+
+A tool that reads only mug_SS_max.lib times output hold on the latest clock-to-output path, which is optimistic.
+$estimate_text
 
 Read-back
 ---------
 
 scripts/readback.sh reads every view in a session of its own, outside the project: the LEF and the Liberty in
-openroad, the Liberty in sta, each with a one-instance wrapper under the port budgets of mug_func.sdc; the
-SPEF with mug.v in sta, where every net with a load must be annotated; mug_pg.v in sta; and the GDS in KLayout. It
-fails on any missing pin, unannotated net, missing cell or tool error. To see it fail, remove one pin from a
-copy of the views and point it there::
+openroad, the Liberty in sta, each with a one-instance wrapper under the port budgets of mug_func.sdc and both
+libraries of a corner; the SPEF with mug.v in sta, where every net with a load must be annotated; mug_pg.v in
+sta; and the GDS in KLayout. It fails on any missing pin, unannotated net, missing cell or tool error. It also
+times setup and hold of every port at SS and FF in both readers, and fails when a model reads a port more than
+1 ps better than the flat block (work/flat_SS.slacks and work/flat_FF.slacks), or has no path where the flat
+block has one. ports.txt gives the worst slack for each interface beside the flat block and beside sign-off's
+sta.tsv. sta.tsv keeps only the worst path at each endpoint and resolves the budgets at its own corner, so it
+is compared for setup at SS and hold at FF only, and an input's own path may lie behind a register path there.
+
+To see the read-back fail, remove one pin from a copy of the views, or put the raw models in place of the
+delivered ones, and point it there::
 
     cp -r build/views /tmp/views_bad
     awk '/^  PIN fb_valid$/ { skip = 1 } !skip { print } /^  END fb_valid$/ { skip = 0 }' build/views/mug.lef > /tmp/views_bad/mug.lef
     VIEWS=/tmp/views_bad OUT=/tmp/readback_bad bash scripts/readback.sh
+
+    cp -r build/views /tmp/views_raw
+    for corner in SS FF; do
+        for side in max min; do
+            cp build/views/work/mug_\${corner}_raw.lib /tmp/views_raw/mug_\${corner}_\$side.lib
+        done
+    done
+    VIEWS=/tmp/views_raw OUT=/tmp/readback_raw bash scripts/readback.sh
 EOF
 } > "$views/README.rst"
 

@@ -1,7 +1,7 @@
 source $::env(MUG_ROOT)/flow/load.tcl
 set corner [dict get {slow SS fast FF} $corners]
-set views $::env(VIEWS)
-set liberty $views/mug_$corner.lib
+set work $::env(WORK)
+set liberty $work/mug_${corner}_raw.lib
 read_db $build/final.odb
 read_spef $build/eco.spef
 read_sdc $::env(SDC)
@@ -34,7 +34,7 @@ if {[llength $estimated]} {
 } else {
     set note "No arc starts or ends at an SRAM macro, so none rests on their typical-only views."
 }
-set note "Timing of mug at $corner from the routed and extracted block of run $::env(RUN), clocks propagated, no derates. $note"
+set note "Timing of mug at $corner from the routed and extracted block of run $::env(RUN), clocks propagated. $note"
 
 set file [open $liberty]
 set text [read $file]
@@ -53,3 +53,28 @@ set file [open $liberty w]
 puts -nonewline $file [join $marked \n]
 close $file
 puts "liberty: $liberty, [llength $estimated] ports marked as estimates"
+
+# flat port slacks
+# Measured under the delivered budgets with their driving cells and the derates of sign-off, which is what the
+# shifted model must not read better than.
+read_sdc $::env(DRIVERS)
+set slacks [open $work/flat_$corner.slacks w]
+foreach port [get_ports *] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    set end [dict get {input -from output -to} $direction]
+    foreach side {max min} {
+        set worst {}
+        foreach path [find_timing_paths $end $port -path_delay $side -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts $slacks [format "%s %s %s %s" $name $direction $side [expr {$worst eq "" ? "none" : [format %.3f $worst]}]]
+    }
+}
+close $slacks
+puts "liberty: flat port slacks at $corner in $work/flat_$corner.slacks"

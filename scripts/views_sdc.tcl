@@ -9,38 +9,26 @@ read_sdc $root/constraints/$mode.sdc
 
 write_sdc -no_timestamp -digits 4 $out/${mode}_$corner.sdc
 
-# worst port paths of each interface, for comparison with the timing models
-proc interface {name} {
-    foreach {prefix interface} {fb_ parser cmd_ scheduler res_ scheduler vec_ precoder s_axil_ axi scan_ scan} {
-        if {[string match $prefix* $name]} {
-            return $interface
-        }
-    }
-    return ""
-}
-set ports [open $out/${mode}_$corner.ports w]
-foreach {direction end} {input from output to} {
-    set groups {}
-    foreach port [get_ports -filter "direction == $direction" *] {
-        set name [get_full_name $port]
-        if {[interface $name] ne ""} {
-            dict lappend groups [interface $name] $port
-        }
-    }
-    dict for {interface members} $groups {
-        foreach side {max min} {
-            set worst {}
-            foreach path [find_timing_paths -$end $members -path_delay $side -group_path_count 1] {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
+# port slacks under the project's budgets
+# The hand-off SDC counts from the clock pins, and views.sh tightens any port budget there that reads better than these.
+set slacks [open $out/${mode}_$corner.reference w]
+foreach port [get_ports *] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} continue
+    set end [dict get {input -from output -to} $direction]
+    foreach side {max min} {
+        set worst {}
+        foreach path [find_timing_paths $end $port -path_delay $side -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
             }
-            puts $ports [format "%s %s %s %s" $interface $direction $side [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
         }
+        puts $slacks [format "%s %s %s %s" [get_full_name $port] $direction $side [expr {$worst eq "" ? "none" : [format %.3f $worst]}]]
     }
 }
-close $ports
+close $slacks
 
 # reference arrivals
 # The timer starts an input delay at the reference register's clock arrival and ends an output delay there: the late
