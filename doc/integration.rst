@@ -7,8 +7,8 @@ instances, one for each radio. Each instance has its own clocks, resets and
 stream partners, and nothing is shared between instances. The ports, formats
 and reset behaviour are given in the interface specification, and the
 floorplan and clock plan in the specification. Every figure below comes from
-the release run, run 12 (``runs/r12-closure.rst``), unless another run is
-named.
+the release run of 1.0.1, run 13 (``runs/r13-release-1.0.1.rst``), unless
+another run is named.
 
 Clocks
 ======
@@ -25,10 +25,10 @@ clock-tree path arcs and in every arc from a clock pin.
    ========  ======  =========  ============  =========  ========  ==================
    clock     corner  registers  mean arrival  insertion  skew      insertion, derated
    ========  ======  =========  ============  =========  ========  ==================
-   core_clk  SS      15,190     299.2 ps      315.4 ps   54.9 ps   339.7 ps
-   core_clk  FF      15,190     206.2 ps      218.8 ps   37.0 ps   235.0 ps
-   fab_clk   SS      162        95.5 ps       98.0 ps    5.1 ps    106.2 ps
-   fab_clk   FF      162        64.9 ps       67.5 ps    5.4 ps    72.9 ps
+   core_clk  SS      15,190     299.2 ps      315.1 ps   54.4 ps   339.5 ps
+   core_clk  FF      15,190     206.3 ps      218.7 ps   36.8 ps   234.9 ps
+   fab_clk   SS      162        95.5 ps       99.1 ps    6.1 ps    107.5 ps
+   fab_clk   FF      162        64.8 ps       68.6 ps    6.5 ps    74.2 ps
    ========  ======  =========  ============  =========  ========  ==================
 
 Insertion is the latest register arrival from the clock pin, and the mean
@@ -36,7 +36,7 @@ arrival is where the port budgets start. Both are taken midway between the
 early and late arrivals, without the 5% derates. The last column gives the
 late arrival with them. The specification holds each
 domain to 350 ps of insertion and 80 ps of skew at SS. The six SRAM macros are
-clocked 31.9 to 43.9 ps ahead of the mean register arrival at SS.
+clocked 32.0 to 44.1 ps ahead of the mean register arrival at SS.
 
 Port budgets
 ============
@@ -44,7 +44,10 @@ Port budgets
 The budgets in the interface specification are the delays outside the block,
 counted from the mean clock arrival at the block's port registers. The
 hand-off SDC files count them from the clock pins instead, with the measured
-arrivals added (see Views). The table gives the worst slack that sign-off
+arrivals added (see Views). From the clock pin a budget loses the credit for
+the clock path that a port path shares with the reference register, so every
+output's -max budget there is tightened by 1.1 to 4.6 ps, to read exactly as
+the project's budget does at SS (``work/budgets.txt`` of the views). The table gives the worst slack that sign-off
 measured inside the block at each interface, setup at SS and hold at FF, in
 the functional mode.
 
@@ -53,22 +56,22 @@ the functional mode.
    ===================  =====  ========  ========  ===========  ============  ==========  ===========
    partner              edge   clock     outside   input setup  output setup  input hold  output hold
    ===================  =====  ========  ========  ===========  ============  ==========  ===========
-   feedback parser      west   core_clk  400 ps    211.7 ps     147.6 ps      11.3 ps     151.4 ps
-   MU scheduler         north  core_clk  450 ps    50.8 ps      39.5 ps       18.9 ps     52.9 ps
-   precoder             east   core_clk  550 ps    28.2 ps      30.8 ps       34.0 ps     43.2 ps
-   AXI4-Lite            south  fab_clk   1.0 ns    598.0 ps     548.3 ps      26.8 ps     89.9 ps
-   scan (functional)    south  both      0.5/1 ns  229.6 ps     184.7 ps      16.5 ps     46.6 ps
+   feedback parser      west   core_clk  400 ps    213.7 ps     145.3 ps      11.4 ps     149.1 ps
+   MU scheduler         north  core_clk  450 ps    52.9 ps      35.8 ps       19.6 ps     51.9 ps
+   precoder             east   core_clk  550 ps    28.1 ps      31.1 ps       32.0 ps     44.1 ps
+   AXI4-Lite            south  fab_clk   1.0 ns    595.1 ps     549.1 ps      27.8 ps     89.5 ps
+   scan (functional)    south  both      0.5/1 ns  229.8 ps     182.7 ps      15.9 ps     46.4 ps
    ===================  =====  ========  ========  ===========  ============  ==========  ===========
 
 The AXI4-Lite input hold is the project's own flat timing under the sign-off
 constraints. Sign-off lists only the worst path of each endpoint, and there
-the AXI4-Lite inputs show 51.6 ps.
+the AXI4-Lite inputs show 52.3 ps.
 
 Every output leaves a register directly or through the AND gate that holds it
 low during reset. Every input is modelled as driven by BUFx4_ASAP7_75t_L, and
 every output drives 10 fF. No clock-gate enable depends on an input port, so
 every input path ends at a register's data pin. In the shift mode (100 MHz)
-the scan ports have 3.0 ns budgets, and sign-off measured +800.2 ps of setup
+the scan ports have 3.0 ns budgets, and sign-off measured +800.6 ps of setup
 slack there.
 
 Pins
@@ -206,16 +209,16 @@ sign-off's derates, reads the raw model into a one-instance wrapper under the
 same budgets, and shifts the tables of every port that the model reads better
 by the difference. The setup and hold constraints of the inputs move in both
 libraries, and the clock-to-output delays of the outputs move later in the
-``_max`` library and earlier in the ``_min`` library. On run 12's database
+``_max`` library and earlier in the ``_min`` library. On run 13's database
 the shifts were these, smallest to largest over the ports, in ps:
 
-.. table:: Shifts of the timing models, run 12
+.. table:: Shifts of the timing models, run 13
 
    ======  ============  ============  ============  =============
    corner  input setup   input hold    output setup  output hold
    ======  ============  ============  ============  =============
-   SS      12.9 to 35.0  5.6 to 27.9   13.3 to 41.3  30.1 to 326.3
-   FF      9.5 to 20.4   2.5 to 17.8   6.0 to 29.2   18.6 to 270.6
+   SS      13.0 to 35.4  5.6 to 27.9   13.3 to 41.5  30.2 to 331.3
+   FF      9.5 to 20.6   2.6 to 17.9   6.0 to 29.4   18.5 to 274.9
    ======  ============  ============  ============  =============
 
 The resets ``core_rst_n`` and ``fab_rst_n`` are left out of the table. Their
