@@ -80,3 +80,8 @@ max = 2600
 figure = "die_area_um2"
 min = 44286
 max = 44288
+
+# power recovery on the locked workload: 9% below release 1.0.1 (87.97 mW at TT)
+[[goal]]
+figure = "power_mw"
+max = 80
