@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff views picture clean FORCE
+.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff views picture activity clean FORCE
 all: timing flow-check
 
 # the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
@@ -201,6 +201,10 @@ RUN ?= $(shell git rev-parse --short HEAD)
 views: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_pg.v $(BUILD)/final.gds $(BUILD)/eco.spef
 	RUN=$(RUN) THREADS=$(THREADS) bash scripts/views.sh
 	bash scripts/readback.sh
+
+# workload activity of every register: clocked share and new-value share, from an RTL simulation of the workload run
+activity: $(BUILD)/1_synth.v
+	NETLIST=$(BUILD)/1_synth.v bash scripts/activity.sh
 
 picture: $(BUILD)/final.odb
 	@mkdir -p doc $(BUILD)/reports

@@ -1,0 +1,10 @@
+module mug_activity_top;
+
+  mug_tb bench ();
+
+  initial begin
+    $dumpfile(`ACTIVITY_DUMP);
+    $dumpvars(0, bench.dut);
+  end
+
+endmodule
