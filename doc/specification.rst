@@ -722,6 +722,123 @@ which is also where the port budgets start. At about 25 ps a tree level and
 120 ps for the trunk at SS, 350 ps allows seven levels below the trunk,
 including the gate clones.
 
+Power
+=====
+
+The block is held to 80 mW on the testbench's workload run at TT, with the
+six macros counted at their Liberty views plus the fixed allowance of 5 mW
+for each 256x64 and 8 mW for each 256x128 macro (36 mW). Release 1.0.1
+measured 87.97 mW in run 13. The workload runs 21,668 core_clk cycles.
+
+Where the power goes
+--------------------
+
+The workload leaves most clock edges unused. Of the 15,352 flops, an average
+of 7,185 are clocked in each cycle, but only 1,220 take a new value. The
+macros are clocked in every cycle and accessed in few of them.
+
+.. table:: Activity on the workload (RTL simulation)
+
+   ==============  =====  =========  ===========  ==========================
+   unit            flops  clocked    new value    clock edges without change
+   ==============  =====  =========  ===========  ==========================
+   Gram            3,059  82.9%      21.1%        1,890 a cycle
+   control         1,687  99.0%      0.3%         1,667
+   inversion       8,439  24.4%      5.8%         1,566
+   macro wrappers    512  100%       0.6 to 6.8%  491
+   registers         255  50 to 100%  0.9%        173
+   reconstruction    959  14.5%      6.1%         81
+   other             441                          102
+   ==============  =====  =========  ===========  ==========================
+
+.. table:: Macro accesses on the workload
+
+   ================  ==============  ================================
+   macro             chip enable     clock edges without an access
+   ================  ==============  ================================
+   angle buffers     2.4%            97.6%
+   vector buffers    9.5%            90.5%
+   Gram buffers      16.5%           83.5%
+   ================  ==============  ================================
+
+A macro's view charges 1.345 pJ for every clock transition, whether its chip
+enable is high or not, so the six macros take about 16 mW on a free-running
+clock. A flop's clock pin takes about 1 fJ a cycle with its share of the leaf
+wire, so the 5,970 unused edges a cycle cost about 6 mW. A leaf cell of the
+tree (a gate clone or a free BUFx4) takes about 2 fJ a cycle whether its gate
+is open or not, and the tree has 1,448 of them.
+
+Power plan
+----------
+
+Each lever below removes clock edges that change nothing, so that every
+register and macro takes the same value in every cycle after reset as before
+and no port cycle changes. P1 alone is expected to reach the goal, so it is
+built and measured first.
+
+.. table:: Power levers
+
+   ====  =========================================================  ==========
+   id    lever                                                      expected
+   ====  =========================================================  ==========
+   P1    Each SRAM wrapper clocks its macro through a gate whose    14.6 mW
+         enable is the macro's chip enable. The macro does nothing
+         on an edge without chip enable, so no access changes.
+   P2    Register groups that keep their value in most cycles of    1.7 mW
+         their unit's clock get gates of their own (table below).
+   P3    Each wrapper's output register is clocked only in the      0.5 mW
+         cycle after a macro access, the only cycle in which the
+         macro output can change.
+   P4    The tree stage gives every leaf cell of the register tree  hold
+         the same depth, so that no gated branch hangs a level      buffers
+         shallow. The macro gates stay at their early taps.
+   ====  =========================================================  ==========
+
+The expected savings take the shares of the tables above, 1.345 pJ for each
+clock transition of a macro, and about 1 fJ for each flop clock edge. Together
+they come to about 16.8 mW, which would leave about 71 mW.
+
+A gate of P1 to P3 is a ``mug_clkgate`` on core_clk, with ``scan_en`` on its
+test enable, so every flop still shifts in scan mode. Its enable covers every
+cycle in which its registers load (it may be wider), never opens where the
+unit clock was closed, and is forced open by the synchronized reset. An
+enable is formed from registers and never from an input port. The registers
+keep their own load conditions and hold multiplexers, so they still load in
+exactly the cycles in which they did before, and the cell area stays within
+the starting utilization.
+
+.. table:: Register groups with gates of their own (P2)
+
+   ============================  =====  ===================================  =========
+   registers                     flops  enable                               unused
+                                                                             edges
+   ============================  =====  ===================================  =========
+   control, skid entries         516    entry written                        511
+   control, result queue         256    entry written or shifted             253
+   control, command queue        120    entry written or shifted             119
+   control, result order         112    entry written or shifted             111
+   Gram, next-tone registers     448    the user's read landing              364
+   Gram, current-tone register   458    tone copied                          360
+   ============================  =====  ===================================  =========
+
+The register unit keeps both sides of its crossings on the ungated clocks,
+and the result words keep the control unit's clock, because their enables
+would read the result handshake and save under 0.2 mW.
+
+The flow clones each new register gate once for every leaf cluster of its
+registers, as it does for the unit gates. A macro gate is not cloned. It takes
+the place of the macro's tap buffer beside the clock pin, as an ICGx2, on the
+tree net that puts the macro about 50 ps ahead of its registers, and the tree
+stage fails if a macro ends up less than 30 ps ahead. The chip enable
+therefore has to reach the gate about 30 ps earlier than it reached the
+macro, the delay of the gate.
+
+Not taken: the inversion's hold chains load in one cycle of five and could be
+gated by phase (about 585 edges a cycle, 0.6 mW), and the Gram unit's scale
+stages work on every other cycle at L=2. Both are further margin, not needed
+for the goal. Threshold-voltage swaps save nothing worth having, because
+leakage is under 1 mW.
+
 Resets
 ======
 
