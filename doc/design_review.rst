@@ -177,3 +177,72 @@ Findings on the revised plan
        wait for it unless the core is seen in reset.
      - ``+test=fab_reset`` (a status read in the first cycle after release, and
        one held through the reset)
+
+Findings on the power plan
+==========================
+
+The power plan of release 1.1 (specification, section Power) changes the
+clocking, so it had the same review before any RTL changed. The fixes are in
+the plan as it now stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - With the macro clock behind a gate in its wrapper, no macro clock pin
+       sits on core_clk, so the tree stage finds no macro to tap and clones
+       the macro gates at leaf depth. Every macro is then clocked with its
+       registers, and at FF all 578 macro inputs miss their 50 ps hold by 25
+       to 32 ps.
+     - high
+     - The tree stage takes a gate that drives a macro's clock pin as that
+       macro's tap, sizes it to ICGx2, places it beside the pin on the early
+       net, never clones it, and fails if a macro ends up less than 30 ps
+       ahead of its registers.
+     - the tree stage's lines for all six macros, the clock report, sign-off
+       hold at FF
+   * - Q2
+     - A gate on fab_clk for the status shadow is cloned onto the core_clk
+       root like every other gate, so 82 fab registers move to core_clk, the
+       shadow read becomes an unsynchronized crossing and chain 15 mixes
+       clocks.
+     - high
+     - No gate on fab_clk. The register unit keeps both sides of its
+       crossings on the ungated clocks.
+     - sign-off crossings, the scan shift through chain 15
+   * - Q3
+     - Gating the result word on a valid result word misses the header load
+       of a message that starts from idle, so the first result after reset
+       shows a stale header. The other enable offered reads ``res_ready``,
+       an input port.
+     - medium
+     - The result words keep the control unit's clock.
+     - ``+test=results``, ``+test=workload`` (every header checked)
+   * - Q4
+     - A shadow enable of shadow load or fab reset drops the clear while the
+       core is in reset, so a status read in the first fab cycle after the
+       core reset returns the stations from before the reset.
+     - medium
+     - No gate on the shadow (Q2).
+     - ``+test=core_reset``, ``+test=regs``
+   * - Q5
+     - Removing the hold multiplexers of the gated groups takes 220 to 400
+       um\ :sup:`2` of cells out of a frozen outline whose starting
+       utilization has 0.48 points above the floor of its window.
+     - medium
+     - The gated registers keep their load conditions and multiplexers. An
+       enable may then be wider than the load condition.
+     - the utilization check of the floorplan stage
+   * - Q6
+     - The register groups of P2 add up to 2,211 unused edges a cycle, about
+       2.2 mW and not 3.4 mW, and P1 alone covers the 8 mW needed.
+     - low
+     - The figures are corrected (P2 is now six groups, 1.7 mW), and P1 is
+       built and measured first.
+     - the power figures of the release run
