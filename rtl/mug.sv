@@ -248,59 +248,71 @@ module mug #(
 
   // angle buffers, even and odd tones
   mug_sram_256x64 u_angle_ram0 (
-    .clk   (core_clk),
-    .ce    (angle_ram0_ce),
-    .we    (angle_ram0_we),
-    .addr  (angle_ram0_addr),
-    .wdata (angle_ram_wdata),
-    .rdata (angle_ram0_rdata)
+    .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .ce          (angle_ram0_ce),
+    .we          (angle_ram0_we),
+    .addr        (angle_ram0_addr),
+    .wdata       (angle_ram_wdata),
+    .rdata       (angle_ram0_rdata)
   );
 
   mug_sram_256x64 u_angle_ram1 (
-    .clk   (core_clk),
-    .ce    (angle_ram1_ce),
-    .we    (angle_ram1_we),
-    .addr  (angle_ram1_addr),
-    .wdata (angle_ram_wdata),
-    .rdata (angle_ram1_rdata)
+    .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .ce          (angle_ram1_ce),
+    .we          (angle_ram1_we),
+    .addr        (angle_ram1_addr),
+    .wdata       (angle_ram_wdata),
+    .rdata       (angle_ram1_rdata)
   );
 
   // vector buffers, even and odd tones
   mug_sram_256x128 u_vector_ram0 (
-    .clk   (core_clk),
-    .ce    (vector_ram0_ce),
-    .we    (vector_ram0_we),
-    .addr  (vector_ram0_addr),
-    .wdata (vector_ram_wdata),
-    .rdata (vector_ram0_rdata)
+    .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .ce          (vector_ram0_ce),
+    .we          (vector_ram0_we),
+    .addr        (vector_ram0_addr),
+    .wdata       (vector_ram_wdata),
+    .rdata       (vector_ram0_rdata)
   );
 
   mug_sram_256x128 u_vector_ram1 (
-    .clk   (core_clk),
-    .ce    (vector_ram1_ce),
-    .we    (vector_ram1_we),
-    .addr  (vector_ram1_addr),
-    .wdata (vector_ram_wdata),
-    .rdata (vector_ram1_rdata)
+    .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .ce          (vector_ram1_ce),
+    .we          (vector_ram1_we),
+    .addr        (vector_ram1_addr),
+    .wdata       (vector_ram_wdata),
+    .rdata       (vector_ram1_rdata)
   );
 
   // Gram buffers, ping-pong
   mug_sram_256x64 u_gram_ram0 (
-    .clk   (core_clk),
-    .ce    (gram_ram0_ce),
-    .we    (gram_ram0_we),
-    .addr  (gram_ram0_addr),
-    .wdata (gram_ram_wdata),
-    .rdata (gram_ram0_rdata)
+    .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .ce          (gram_ram0_ce),
+    .we          (gram_ram0_we),
+    .addr        (gram_ram0_addr),
+    .wdata       (gram_ram_wdata),
+    .rdata       (gram_ram0_rdata)
   );
 
   mug_sram_256x64 u_gram_ram1 (
-    .clk   (core_clk),
-    .ce    (gram_ram1_ce),
-    .we    (gram_ram1_we),
-    .addr  (gram_ram1_addr),
-    .wdata (gram_ram_wdata),
-    .rdata (gram_ram1_rdata)
+    .clk         (core_clk),
+    .reset_n     (core_reset_n),
+    .test_enable (scan_en),
+    .ce          (gram_ram1_ce),
+    .we          (gram_ram1_we),
+    .addr        (gram_ram1_addr),
+    .wdata       (gram_ram_wdata),
+    .rdata       (gram_ram1_rdata)
   );
 
   mug_ingest u_ingest (
