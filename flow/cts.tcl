@@ -20,26 +20,48 @@ proc master {name} {
 }
 
 # sinks of core_clk
-# Each unit gate drives one branch, and the registers on the ungated clock form the free branch.
+# Each register gate drives one branch, and the registers on the ungated clock form the free branch. A gate that
+# drives a macro's clock pin is that macro's tap: it is never cloned, and stands beside the pin on an early net.
+set root_net [$block findNet core_clk]
 set gates {}
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+set macro_gates {}
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set macro_pin {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+            set macro_pin $load
+        }
+    }
+    if {[llength $macro_pin]} {
+        dict set macro_gates $macro_pin $inst
+    } else {
         lappend gates $inst
     }
 }
-set root_net [$block findNet core_clk]
-set macro_pins {}
+set macro_pins [dict keys $macro_gates]
 set sinks {}
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        lappend macro_pins $iterm
-    } elseif {$inst ni $gates} {
+        error "macro [$inst getName] is clocked without its gate"
+    } elseif {$inst ni $gates && $inst ni [dict values $macro_gates]} {
         dict lappend sinks free $iterm
     }
 }
+
+# A unit gate at the top keeps its unit's name as its branch. A gate inside a unit is named by its path.
+proc branch_name {gate} {
+    set name [regsub {/u_cell$} [$gate getName] ""]
+    if {[regexp {^u_([a-z_]+)_clkgate$} $name -> unit]} {
+        return $unit
+    }
+    return [regsub -all {[^A-Za-z0-9_]+} [regsub {^u_} $name ""] _]
+}
+
 foreach gate $gates {
-    set branch [string map {u_ "" _clkgate/u_cell ""} [$gate getName]]
+    set branch [branch_name $gate]
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
             dict lappend sinks $branch $iterm
@@ -149,14 +171,14 @@ foreach net $trunk_nets {
 set leaf_nets {}
 set clone_count 0
 foreach gate $gates {
-    set branch [string map {u_ "" _clkgate/u_cell ""} [$gate getName]]
+    set branch [branch_name $gate]
     set enable [[$gate findITerm ENA] getNet]
     set test_enable [[$gate findITerm SE] getNet]
     set old_net [[$gate findITerm GCLK] getNet]
     set index 0
     foreach cluster [clusters [dict get $sinks $branch] 16] {
         incr index
-        set name [$gate getName]_$index
+        set name [expr {[regexp {^u_[a-z_]+_clkgate/u_cell$} [$gate getName]] ? "[$gate getName]_$index" : "${branch}_clkgate_$index"}]
         set clone [odb::dbInst_create $block [master ICGx2_ASAP7_75t_SL] $name]
         place_inst -name $name -location [centroid $cluster] -status PLACED
         [$clone findITerm CLK] connect $driver_net
@@ -277,37 +299,36 @@ proc pick {iterm target} {
     return [lrange $best 1 end]
 }
 
+# Each macro's gate is its tap, an ICGx2 beside the clock pin.
 set mean [register_mean]
-set index 0
 foreach iterm $macro_pins {
-    incr index
     lassign [pick $iterm [expr {$mean - 70.0}]] net pin time distance
+    set gate [dict get $macro_gates $iterm]
+    $gate swapMaster [master ICGx2_ASAP7_75t_SL]
     set box [$iterm getBBox]
-    set name core_clk_macro_$index
-    set buffer [odb::dbInst_create $block [master BUFx4_ASAP7_75t_SL] $name]
-    place_inst -name $name -location [list [expr {[microns [$box xMax]] + 2.0}] [microns [$box yMin]]] -status PLACED
-    [$buffer findITerm A] connect $net
-    set tap [odb::dbNet_create $block core_clk_macro_net_$index]
-    $tap setSigType CLOCK
-    [$buffer findITerm Y] connect $tap
-    $iterm connect $tap
-    dict set taps $iterm [list $buffer $pin]
+    place_inst -name [$gate getName] -location [list [expr {[microns [$box xMax]] + 2.0}] [microns [$box yMin]]] -status PLACED
+    [$gate findITerm CLK] connect $net
+    dict set taps $iterm [list $gate $pin]
 }
 detailed_placement
 
 set mean [register_mean]
 dict for {iterm tap} $taps {
-    lassign $tap buffer source
+    lassign $tap gate source
     set delay [expr {[arrival [$iterm getName]] - [arrival $source]}]
     lassign [pick $iterm [expr {$mean - 50.0 - $delay}]] net pin time distance
-    [$buffer findITerm A] connect $net
+    [$gate findITerm CLK] connect $net
     puts [format "macro tap %s: %s at %.1f ps, %.1f um away, tap delay %.1f ps" [[$iterm getInst] getName] [$net getName] $time $distance $delay]
 }
 
+# The macros need 50 ps of hold on every input, which an early clock of about 50 ps gives them.
 set mean [register_mean]
 foreach iterm $macro_pins {
-    puts [format "macro %s: clock %.1f ps ahead of the mean register arrival %.1f ps" [[$iterm getInst] getName] \
-        [expr {$mean - [arrival [$iterm getName]]}] $mean]
+    set ahead [expr {$mean - [arrival [$iterm getName]]}]
+    puts [format "macro %s: clock %.1f ps ahead of the mean register arrival %.1f ps" [[$iterm getInst] getName] $ahead $mean]
+    if {$ahead < 30.0} {
+        error [format "macro %s is clocked only %.1f ps ahead of its registers" [[$iterm getInst] getName] $ahead]
+    }
 }
 
 # setup repair against the built tree

@@ -97,11 +97,12 @@ else
     [ "$delayed" -gt 0 ] || fail "no register output found in the sequential cell models"
 
     # probes and deliberate faults
-    # Unit clocks are the GCLK pins of the clock gates found under u_<unit>_clkgate, and the synchronized core
+    # Unit clocks are the GCLK pins of the clock gates found under u_<unit>_clkgate or inside u_<unit>, and the
+    # SRAM wrappers' gates form one more group. The synchronized core
     # reset is the inverse of the QN pin of the second stage of u_core_rst_sync. A fault ties the input that
     # brings the reset into a cell to its inactive level, in the enable of the control unit's clock gate
     # (BREAK=gate) or in the next state of the res_valid register (BREAK=output). Either must fail the check.
-    python3 - "$netlist" "$out" "$units" "$break_kind" << 'EOF' || fail "netlist probes"
+    python3 - "$netlist" "$out" "$units sram" "$break_kind" << 'EOF' || fail "netlist probes"
 import os
 import re
 import sys
@@ -163,7 +164,9 @@ def find(pattern, kind):
 gates = [leaf for leaf in leaves if leaf['cell'].startswith('ICG')]
 gate_unit = []
 for gate in gates:
-    owner = [index for index, unit in enumerate(units) if re.search(rf'(^|/)u_{unit}_clkgate(/|$)', gate['name'])]
+    owner = [index for index, unit in enumerate(units)
+             if re.search(rf'(^|/)u_{unit}_clkgate(/|$)', gate['name']) or gate['name'].startswith(f'u_{unit}/')
+             or (unit == 'sram' and re.match(r'u_\w+_ram\d/', gate['name']))]
     if len(owner) != 1:
         stop(f"clock gate {gate['name']} belongs to no unit")
     gate_unit.append(owner[0])
