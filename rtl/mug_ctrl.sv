@@ -2,6 +2,9 @@ module mug_ctrl (
   input  logic         clk,
   input  logic         port_clk,
   input  logic         reset_n,
+  input  logic         core_clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
 
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -140,6 +143,8 @@ module mug_ctrl (
 
   // command queue
   command_entry_t queue [4];
+  logic           queue_enable;
+  logic           queue_clk;
   logic [2:0]     queue_count;
   logic [2:0]     queue_count_next;
   logic           queue_pop;
@@ -157,6 +162,8 @@ module mug_ctrl (
 
   // result order
   order_entry_t order [4];
+  logic         order_enable;
+  logic         order_clk;
   order_entry_t order_head;
   order_entry_t order_entry;
   logic [2:0]   order_count;
@@ -203,6 +210,8 @@ module mug_ctrl (
   logic [1:0]   reduce_queue [2];
   logic [1:0]   reduce_count;
   logic [127:0] result_queue [2];
+  logic         result_enable;
+  logic         result_clk;
   logic [1:0]   result_count;
   logic         result_room;
   logic         result_pop;
@@ -361,9 +370,6 @@ module mug_ctrl (
     if (!reset_n) begin
       queue_count <= '0;
       cmd_ready_reg <= 1'b1;
-      for (int index = 0; index < 4; index++) begin
-        queue[index] <= '0;
-      end
     end else begin
       queue_count <= queue_count_next;
       // room for the command register and one more beat
@@ -372,6 +378,25 @@ module mug_ctrl (
       end else begin
         cmd_ready_reg <= queue_count_next <= 3'd3;
       end
+    end
+  end
+
+  // queue entries, clocked when a command arrives or leaves
+  assign queue_enable = clock_enable & (~reset_n | command_valid | queue_pop);
+
+  mug_clkgate u_queue_clkgate (
+    .clk         (core_clk),
+    .enable      (queue_enable),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (!reset_n) begin
+      for (int index = 0; index < 4; index++) begin
+        queue[index] <= '0;
+      end
+    end else begin
       for (int index = 0; index < 4; index++) begin
         if (queue_pop && index < 3) begin
           queue[index] <= queue[index + 1];
@@ -577,7 +602,6 @@ module mug_ctrl (
       result_count <= '0;
       for (int index = 0; index < 2; index++) begin
         reduce_queue[index] <= '0;
-        result_queue[index] <= '0;
       end
     end else begin
       if (reduce_result_valid) begin
@@ -587,14 +611,32 @@ module mug_ctrl (
         reduce_queue[int'(reduce_count) - int'(reduce_result_valid)] <= buffer_last_user[inv_slot_buffer];
       end
       reduce_count <= reduce_count + {1'b0, inv_handshake} - {1'b0, reduce_result_valid};
+      result_count <= result_count + {1'b0, reduce_result_valid} - {1'b0, result_pop};
+    end
+  end
 
+  // result queue, clocked when a result arrives or leaves
+  assign result_enable = clock_enable & (~reset_n | reduce_result_valid | result_pop);
+
+  mug_clkgate u_result_clkgate (
+    .clk         (core_clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!reset_n) begin
+      for (int index = 0; index < 2; index++) begin
+        result_queue[index] <= '0;
+      end
+    end else begin
       if (result_pop) begin
         result_queue[0] <= result_queue[1];
       end
       if (reduce_result_valid) begin
         result_queue[int'(result_count) - int'(result_pop)] <= reduce_result_data;
       end
-      result_count <= result_count + {1'b0, reduce_result_valid} - {1'b0, result_pop};
     end
   end
 
@@ -674,13 +716,39 @@ module mug_ctrl (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       skid_write_pointer <= '0;
-      for (int index = 0; index < SKID_DEPTH; index++) begin
-        skid[index] <= '0;
-      end
     end else if (readout_rd_valid) begin
-      skid[skid_write_pointer] <= {readout_last_second, readout_rd_data};
       skid_write_pointer <= skid_write_pointer + 2'd1;
     end
+  end
+
+  // skid entries, each clocked only when it is written
+  // Each entry is declared in its own block, because one array written on four clocks is inferred as a memory
+  // that synthesis cannot map to flops.
+  for (genvar index = 0; index < SKID_DEPTH; index++) begin : g_skid
+    logic         skid_write;
+    logic         skid_enable;
+    logic         skid_clk;
+    logic [128:0] entry;
+
+    assign skid_write = readout_rd_valid & (skid_write_pointer == 2'(index));
+    assign skid_enable = clock_enable & (~reset_n | skid_write);
+
+    mug_clkgate u_skid_clkgate (
+      .clk         (core_clk),
+      .enable      (skid_enable),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      if (!reset_n) begin
+        entry <= '0;
+      end else if (skid_write) begin
+        entry <= {readout_last_second, readout_rd_data};
+      end
+    end
+
+    assign skid[index] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -724,6 +792,24 @@ module mug_ctrl (
     if (!reset_n) begin
       order_count <= '0;
       readouts_finished <= '0;
+    end else begin
+      order_count <= order_count + {2'd0, queue_pop} - {2'd0, order_pop};
+      readouts_finished <= readouts_finished + {2'd0, vec_taken_last} - {2'd0, readout_reported};
+    end
+  end
+
+  // order entries, clocked when a command issues or its result starts
+  assign order_enable = clock_enable & (~reset_n | queue_pop | order_pop);
+
+  mug_clkgate u_order_clkgate (
+    .clk         (core_clk),
+    .enable      (order_enable),
+    .test_enable (test_enable),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    if (!reset_n) begin
       for (int index = 0; index < 4; index++) begin
         order[index] <= '0;
       end
@@ -736,8 +822,6 @@ module mug_ctrl (
           order[index] <= order_entry;
         end
       end
-      order_count <= order_count + {2'd0, queue_pop} - {2'd0, order_pop};
-      readouts_finished <= readouts_finished + {2'd0, vec_taken_last} - {2'd0, readout_reported};
     end
   end
 

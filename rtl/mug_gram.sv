@@ -3,6 +3,9 @@ module mug_gram #(
 ) (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         core_clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
 
   input  logic         start_valid,
   output logic         start_ready,
@@ -212,17 +215,34 @@ module mug_gram #(
   logic        next_buffer;
   logic [3:0]  landing;
   logic        next_full;
+  logic [3:0]  next_clk;
 
   assign landing = land2_valid ? (4'd1 << land2_user) : 4'd0;
   assign next_full = next_valid[0] && (next_size < 2'd1 || next_valid[1]) && (next_size < 2'd2 || next_valid[2]) && (next_size < 2'd3 || next_valid[3]);
 
-  always_ff @(posedge clk) begin
-    for (int user = 0; user < 4; user++) begin
+  // each user's entry is clocked only when its read lands
+  for (genvar user = 0; user < 4; user++) begin : g_next
+    logic next_enable;
+
+    assign next_enable = clock_enable & landing[user];
+
+    mug_clkgate u_next_clkgate (
+      .clk         (core_clk),
+      .enable      (next_enable),
+      .test_enable (test_enable),
+      .gated_clk   (next_clk[user])
+    );
+
+    always_ff @(posedge next_clk[user]) begin
       if (landing[user]) begin
         next_vector[user] <= vector_rd_data[95:0];
         next_weight[user] <= vector_rd_data[111:96];
       end
     end
+  end
+
+  // tone fields, on user 0's clock
+  always_ff @(posedge next_clk[0]) begin
     if (landing[0]) begin
       next_tone <= land2_tone;
       next_size <= land2_size;
@@ -246,10 +266,21 @@ module mug_gram #(
   logic [5:0]  current_tone;
   logic [1:0]  current_size;
   logic        current_buffer;
+  logic        current_enable;
+  logic        current_clk;
 
   assign tone_copied = next_full && (!compute_active || compute_cycle == 5'(TONE_CYCLES - 1));
 
-  always_ff @(posedge clk) begin
+  assign current_enable = clock_enable & tone_copied;
+
+  mug_clkgate u_current_clkgate (
+    .clk         (core_clk),
+    .enable      (current_enable),
+    .test_enable (test_enable),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (tone_copied) begin
       current_vector <= next_vector;
       current_weight <= next_weight;
