@@ -312,13 +312,19 @@ foreach iterm $macro_pins {
 }
 detailed_placement
 
-set mean [register_mean]
+# A tap's own delay depends on the wire from its tree net, so each pick is measured where it stands and made
+# again, up to three times, until the macro is 35 to 65 ps ahead.
 dict for {iterm tap} $taps {
     lassign $tap gate source
-    set delay [expr {[arrival [$iterm getName]] - [arrival $source]}]
-    lassign [pick $iterm [expr {$mean - 50.0 - $delay}]] net pin time distance
-    [$gate findITerm CLK] connect $net
-    puts [format "macro tap %s: %s at %.1f ps, %.1f um away, tap delay %.1f ps" [[$iterm getInst] getName] [$net getName] $time $distance $delay]
+    for {set round 0} {$round < 3} {incr round} {
+        set mean [register_mean]
+        set ahead [expr {$mean - [arrival [$iterm getName]]}]
+        if {$round > 0 && $ahead >= 35.0 && $ahead <= 65.0} break
+        set delay [expr {[arrival [$iterm getName]] - [arrival $source]}]
+        lassign [pick $iterm [expr {$mean - 50.0 - $delay}]] net source time distance
+        [$gate findITerm CLK] connect $net
+        puts [format "macro tap %s: %s at %.1f ps, %.1f um away, tap delay %.1f ps" [[$iterm getInst] getName] [$net getName] $time $distance $delay]
+    }
 }
 
 # The macros need 50 ps of hold on every input, which an early clock of about 50 ps gives them.
