@@ -695,23 +695,27 @@ on M6 and M7, at double width and spacing, about 190 um along the south edge
 and north to the centroid of its sinks, and one balanced tree grows from
 there. Seven units (ingest, reconstruction, vector port, Gram, inversion,
 reduction and control) each have a clock gate (``mug_clkgate``). The flow
-clones each unit gate once for every leaf cluster of its registers, at most
+clones each register gate, the unit gates and those of the power plan, once
+for every leaf cluster of its registers, at most
 16 registers within 20 um of half perimeter, as an ICGx2 with the unit's
 enable and test enable, and gives each cluster of ungated registers a
-BUFx4. The tree is then built over these 1,390 leaf cells, so every gated
+BUFx4. The tree is then built over these leaf cells (1,448 in run 14), so every gated
 branch has the same depth and no padding is needed. Skew is still reported
 for every gated branch.
 
-The six macro wrappers, the register unit with both sides of its crossings,
-and the reset synchronizers run on the ungated clock. So do the port registers
+Inside the units, the register groups of the power plan (P2) have gates of
+their own on core_clk, and each SRAM wrapper gates its macro's clock with the
+chip enable and its output register with the chip enable of the cycle before
+(P1 and P3, see Power). The register unit with both sides of its crossings,
+the wrappers' read flags and the reset synchronizers run on the ungated clock. So do the port registers
 of ingest (the beat register and ``fb_ready``) and of control (the command
 register), so that a transfer is taken while its unit's clock is stopped. No
 gate enable then depends on an input port: a gate's enable is checked at the
 gate's clock pin, which the tree reaches before the registers that the port
 budgets count from, and a path from a port would lose the tree depth above
-the gates. Each macro has its own
-BUFx4 beside its clock pin, fed from the tree net that places the macro about
-50 ps ahead of the mean register arrival (see Macro paths). fab_clk serves a
+the gates. Each macro's gate stands beside its clock pin as an ICGx2, fed
+from the tree net that places the macro about 50 ps ahead of the mean
+register arrival (see Macro paths). fab_clk serves a
 small domain by its pins and has its own short tree. Clock buffers are SLVT,
 and SLVT stays under 32% of all cells.
 

@@ -221,10 +221,15 @@ module mug_gram #(
   assign next_full = next_valid[0] && (next_size < 2'd1 || next_valid[1]) && (next_size < 2'd2 || next_valid[2]) && (next_size < 2'd3 || next_valid[3]);
 
   // each user's entry is clocked only when its read lands
+  // Each entry is declared in its own block, so that no array is written on more than one clock.
   for (genvar user = 0; user < 4; user++) begin : g_next
-    logic next_enable;
+    logic        next_enable;
+    logic [95:0] vector;
+    logic [15:0] weight;
 
     assign next_enable = clock_enable & landing[user];
+    assign next_vector[user] = vector;
+    assign next_weight[user] = weight;
 
     mug_clkgate u_next_clkgate (
       .clk         (core_clk),
@@ -235,8 +240,8 @@ module mug_gram #(
 
     always_ff @(posedge next_clk[user]) begin
       if (landing[user]) begin
-        next_vector[user] <= vector_rd_data[95:0];
-        next_weight[user] <= vector_rd_data[111:96];
+        vector <= vector_rd_data[95:0];
+        weight <= vector_rd_data[111:96];
       end
     end
   end
