@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(BUILD_DIR)/orfs/results/asap7/mug/base
 ORFS_REPORTS := $(BUILD_DIR)/orfs/reports/asap7/mug/base
 
-.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff views picture activity clean FORCE
+.PHONY: all check synth floorplan place placed cts hold route droute eco final gds congestion correlation timing flow-ci flow-check latency scan-shift reset-x signoff views picture activity power breakdown clean FORCE
 all: timing flow-check
 
 # the test command of CI: model tests, bench, coverage and mutants, the flow through placement and its checks
@@ -201,6 +201,23 @@ RUN ?= $(shell git rev-parse --short HEAD)
 views: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final_pg.v $(BUILD)/final.gds $(BUILD)/eco.spef
 	RUN=$(RUN) THREADS=$(THREADS) bash scripts/views.sh
 	bash scripts/readback.sh
+
+# the flow's own power estimate of a stage database on the workload's activity at TT, for example POWER_STAGE=cts
+# Neither target rebuilds a stage: each reads the databases that are there.
+POWER_STAGE ?= final
+power:
+	ODB=$(BUILD)/$(POWER_STAGE).odb $(if $(filter final,$(POWER_STAGE)),SPEF=$(BUILD)/eco.spef) OUT=build/power/$(POWER_STAGE) THREADS=$(THREADS) \
+		bash scripts/power_estimate.sh
+
+# power by class, unit and flow stage, from sign-off's per-instance table (or POWER_TABLE=build/power/final/instances.tsv)
+POWER_TABLE ?= build/signoff/mug/power/instances.tsv
+POWER_REPORT ?= build/signoff/mug/report.json
+breakdown:
+	@mkdir -p build/power $(BUILD)/logs
+	BUILD=$(BUILD_DIR) OUT=build/power/cell_stages.tsv $(OPENROAD) scripts/cell_stages.tcl > $(BUILD)/logs/cell_stages.log 2>&1 \
+		|| { tail -n 5 $(BUILD)/logs/cell_stages.log; exit 1; }
+	python3 scripts/power_breakdown.py --stages build/power/cell_stages.tsv --power $(POWER_TABLE) \
+		$(if $(filter build/signoff/%,$(POWER_TABLE)),--report $(POWER_REPORT),--no-report) --out build/power/breakdown
 
 # workload activity of every register: clocked share and new-value share, from an RTL simulation of the workload run
 activity: $(BUILD)/1_synth.v
