@@ -743,17 +743,17 @@ macros are clocked in every cycle and accessed in few of them.
 
 .. table:: Activity on the workload (RTL simulation)
 
-   ==============  =====  =========  ===========  ==========================
-   unit            flops  clocked    new value    clock edges without change
-   ==============  =====  =========  ===========  ==========================
-   Gram            3,059  82.9%      21.1%        1,890 a cycle
-   control         1,687  99.0%      0.3%         1,667
-   inversion       8,439  24.4%      5.8%         1,566
-   macro wrappers    512  100%       0.6 to 6.8%  491
-   registers         255  50 to 100%  0.9%        173
-   reconstruction    959  14.5%      6.1%         81
-   other             441                          102
-   ==============  =====  =========  ===========  ==========================
+   ==============  =====  ===========  ===========  ==========================
+   unit            flops  clocked      new value    clock edges without change
+   ==============  =====  ===========  ===========  ==========================
+   Gram            3,059  82.9%        21.1%        1,890 a cycle
+   control         1,687  99.0%        0.3%         1,667
+   inversion       8,439  24.4%        5.8%         1,566
+   macro wrappers  512    100%         0.6 to 6.8%  491
+   registers       255    50 to 100%   0.9%         173
+   reconstruction  959    14.5%        6.1%         81
+   other           441                              102
+   ==============  =====  ===========  ===========  ==========================
 
 .. table:: Macro accesses on the workload
 

@@ -67,6 +67,16 @@ flow/eco.tcl, scan chain ends   run 12's routed database, whose chain 15       `
 flow/chain_ends.tcl             run 12's stitched database, read by the        the same message, exit 1; the stitch stage
                                 stitch stage's chain end check                 of this commit ends chain 15 on
                                                                                ``u_regs/status_shadow[21]``
+scripts/activity.sh             flops removed from the dump (``skid[3]``)      ``129 of 15352 flops have no net in the dump``,
+                                                                               exit 1
+scripts/activity.sh             a dump cut at 80,000 of its 154,723 lines      ``unbalanced instances at the end (truncated``
+                                                                               ``dump?)``, exit 1
+scripts/power_estimate.sh       run 14's tree database with the ``res_valid``  ``the workload did not print BENCH PASS``,
+                                register's input cut                           exit 1
+scripts/power_breakdown.py      a report total 5% above the instance sum;      ``4.76% apart, limit 1%``, exit 1; each of
+                                an unknown column; an unknown master family    the others exits 1 with its reason
+flow/cts.tcl, macro taps        run 15's first tree stage, whose one pick      ``macro u_gram_ram1/u_macro is clocked only``
+                                left a Gram buffer late                        ``24.9 ps ahead of its registers``, exit 1
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.
