@@ -699,8 +699,13 @@ clones each register gate, the unit gates and those of the power plan, once
 for every leaf cluster of its registers, at most
 16 registers within 20 um of half perimeter, as an ICGx2 with the unit's
 enable and test enable, and gives each cluster of ungated registers a
-BUFx4. The tree is then built over these leaf cells (1,448 in run 14), so every gated
-branch has the same depth and no padding is needed. Skew is still reported
+BUFx4. The stage then drives every group of up to three leaf cells with a
+BUFx8 of its own, a group of one included, and the tree is built over these
+leaf drivers without the builder's own sink clustering. Every gated branch
+then has the same depth and no padding is needed. The builder's clustering
+had hung a leaf that fitted no group straight on the last tree buffer, a
+level above the rest, and five such gate clones set the skew of run 13 and
+run 14 (54.4 ps at SS, against 37.4 ps without them). Skew is still reported
 for every gated branch.
 
 Inside the units, the register groups of the power plan (P2) have gates of
@@ -793,8 +798,8 @@ built and measured first.
    P3    Each wrapper's output register is clocked only in the      0.5 mW
          cycle after a macro access, the only cycle in which the
          macro output can change.
-   P4    The tree stage gives every leaf cell of the register tree  hold
-         the same depth, so that no gated branch hangs a level      buffers
+   P4    The tree stage gives every leaf cell of the register tree  skew
+         the same depth, so that no gated branch hangs a level
          shallow. The macro gates stay at their early taps.
    ====  =========================================================  ==========
 
@@ -836,6 +841,12 @@ tree net that puts the macro about 50 ps ahead of its registers, and the tree
 stage fails if a macro ends up less than 30 ps ahead. The chip enable
 therefore has to reach the gate about 30 ps earlier than it reached the
 macro, the delay of the gate.
+
+Hold repair does not follow the skew. In run 14 the hold stage inserted 7,782
+buffers, every one for an endpoint under its margin at FF, and 98% of them
+stand on scan inputs, where a chain hop from one flop to its neighbour is
+shorter than the hold requirement with its uncertainty and margin even with
+no skew at all. P4 moved their count by 2% either way.
 
 Not taken: the inversion's hold chains load in one cycle of five and could be
 gated by phase (about 585 edges a cycle, 0.6 mW), and the Gram unit's scale

@@ -217,6 +217,27 @@ foreach cluster [clusters [dict get $sinks free] 16] {
 }
 puts [format "leaves: %d gate clones, %d free buffers, %d registers" $clone_count $index $count]
 
+# leaf drivers
+# Every group of up to three leaves gets a buffer of its own, a group of one included, so that all leaves stand at
+# one depth. The tree builder's own sink clustering hung a leaf that fitted no group straight on the last H-tree
+# buffer, a level above the rest.
+set leaf_inputs [lmap iterm [$driver_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set index 0
+foreach cluster [clusters $leaf_inputs 3] {
+    incr index
+    set name core_clk_leaf_$index
+    set buffer [odb::dbInst_create $block [master BUFx8_ASAP7_75t_SL] $name]
+    place_inst -name $name -location [centroid $cluster] -status PLACED
+    set net [odb::dbNet_create $block core_clk_leaf_net_$index]
+    $net setSigType CLOCK
+    foreach item $cluster {
+        [lindex $item 0] connect $net
+    }
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+}
+puts [format "leaf drivers: %d for %d leaves" $index [llength $leaf_inputs]]
+
 # The clones and buffers are legalised before the tree is built on them.
 detailed_placement
 
@@ -224,7 +245,7 @@ detailed_placement
 clock_tree_synthesis -clk_nets [list core_clk_root fab_clk] \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -sink_clustering_enable -balance_levels -apply_ndr none
+    -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
