@@ -826,8 +826,8 @@ the starting utilization.
    control, result queue         256    entry written or shifted             253
    control, command queue        120    entry written or shifted             119
    control, result order         112    entry written or shifted             111
-   Gram, next-tone registers     448    the user's read landing              364
-   Gram, current-tone register   458    tone copied                          360
+   Gram, next-tone registers     457    the user's read landing              364
+   Gram, current-tone register   457    tone copied                          360
    ============================  =====  ===================================  =========
 
 The register unit keeps both sides of its crossings on the ungated clocks,

@@ -4,7 +4,7 @@ Run 15: macro clocks on their chip enables
 Run 15 is the first build of levers P1 and P3 of the power plan (specification, section Power). It is
 ``make signoff`` at 12 threads in a clean clone of commit a5adf5e with the tree stage of commit c3bef7b, before
 lever P2 was merged. It was a development run, judged at the tree stage and at global routing, and it was
-still in detailed routing when this record was written. Its later stages are not recorded.
+stopped in detailed routing to free the machine once P2 and P4 were committed.
 
 Cause and fix
 -------------
@@ -52,6 +52,11 @@ total                  87.960 mW           72.585 mW
 
 The macros fell by 14.60 mW, as planned for P1, the registers by 0.54 mW and the clock network by 0.25 mW.
 The goal of 80 mW is met at this stage with 7.4 mW to spare, before lever P2.
+
+On run 15's global route, with its hold buffers, repair and global-route parasitics, the estimate is
+73.97 mW (clock network 11.955, registers 11.144, logic 12.538, macros 2.331 mW). Run 14 read 88.37 mW at
+its hold stage and 87.95 mW on its final database, so the later stages moved the figure by well under 1 mW
+there.
 
 Flow figures
 ------------

@@ -12,6 +12,7 @@ from pathlib import Path
 COLUMNS = {
     "instance": ("instance", None),
     "master": ("master", None),
+    "cell": ("master", None),
     "internal": ("internal", 1.0),
     "switching": ("switching", 1.0),
     "leakage": ("leakage", 1.0),
