@@ -227,7 +227,7 @@ module mug_gram #(
     logic [95:0] vector;
     logic [15:0] weight;
 
-    assign next_enable = clock_enable & landing[user];
+    assign next_enable = clock_enable & (landing[user] | ~reset_n);
     assign next_vector[user] = vector;
     assign next_weight[user] = weight;
 
@@ -276,7 +276,7 @@ module mug_gram #(
 
   assign tone_copied = next_full && (!compute_active || compute_cycle == 5'(TONE_CYCLES - 1));
 
-  assign current_enable = clock_enable & tone_copied;
+  assign current_enable = clock_enable & (tone_copied | ~reset_n);
 
   mug_clkgate u_current_clkgate (
     .clk         (core_clk),
