@@ -23,6 +23,8 @@ run  commit     lanes     stage reached     WNS (ps)   TNS (ps)     hold (ps)  o
 12b  0e410ea    2         GDS, part         --         --           --         0         0        --            ``r12-closure.rst``
 12   3378e32    2         GDS, release      +14.6      0            +10.4      0         0        24,444        ``r12-closure.rst``
 13   5404445    2         GDS, release      +19.6      0            +10.2      0         0        24,444        ``r13-release-1.0.1.rst``
+14   5404445    2         GDS, sign-off     +19.6      0            +10.2      0         0        24,444        ``r14-power-baseline.rst``
+15   a5adf5e    2         global route      +4.6       --           +11.1      0         --       --            ``r15-macro-gates.rst``
 ===  =========  ========  ================  =========  ===========  =========  ========  =======  ============  ===========================
 
 Runs 01, 02 and 06 were made from the working tree between commits, so they name no commit; run 06's record
@@ -35,5 +37,8 @@ merged). Run 09 is the first full sign-off run of a database that one commit bui
 rebuilt run 09 from global routing on, with the second slew repair. Run 11 is a clean ``make signoff`` of the
 RTL with three registers copied for the fanout limit. Runs 12a and 12b are run 12's database up to detailed
 routing with the former and the first new ECO stage, whose sign-off runs were stopped part-way (12b after a
-crossings failure). Run 12 is the release run of 1.0, signed off with ``--release``. Run 13 is the release run of 1.0.1, a clean ``make signoff`` of one commit, also signed off with ``--release``. From run 07 on, the area is the standard cells' and the macros', counted on the final database
+crossings failure). Run 12 is the release run of 1.0, signed off with ``--release``. Run 13 is the release run of 1.0.1, a clean ``make signoff`` of one commit, also signed off with ``--release``.
+Run 14 rebuilt run 13's commit from a clean clone as the baseline of the power work and repeated it. Run 15
+built the macro clock gates with the tree stage of c3bef7b and was stopped in detailed routing; its figures are
+those of the global route's estimate. From run 07 on, the area is the standard cells' and the macros', counted on the final database
 without fill and taps.
