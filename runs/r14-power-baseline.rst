@@ -120,6 +120,11 @@ buffers) of the cycles. These tables chose the levers of the power plan.
 Not checked
 -----------
 
+The own checks of ``make signoff`` passed with run 13's figures: core_clk skew 54.4 ps at SS and 36.8 ps at
+FF, insertion 315.1 ps, utilization 52.98%, register fanout 23, a scan shift through 16 chains of 15,348
+flops and the four-state reset check. Its last step, ``make views``, was stopped to free the machine,
+so run 14 has no hand-off views of its own. Those of 1.0.1 are run 13's.
+
 The per-instance tables cannot split a register's clock pin from its data power, so the register class holds
 both. The unit columns give each buffer added after synthesis to the unit of the cell that it drives from,
 so the clock tree and the scan enable's buffers count under the top.
