@@ -348,4 +348,22 @@ module mug_regs #(
     end
   end
 
+  // crossing holds
+  // Each qualified crossing samples its data without a synchronizer, so the data must not change while the other
+  // side can still take it: the status words until the toggle is through the fab side, and the action bits while
+  // the request or any copy of it in the core's synchronizer is high.
+  always @(posedge core_clk) begin
+    assert (status_hold == $past(status_hold)
+            || ($past(u_fab_sync.first_stage[1]) == $past(status_toggle)
+                && $past(toggle_fab) == $past(status_toggle)
+                && $past(toggle_seen) == $past(status_toggle)))
+      else $error("mug_regs: status_hold changed before the fab side took it");
+  end
+
+  always @(posedge fab_clk) begin
+    assert (action_bits == $past(action_bits)
+            || !($past(action_request) || $past(u_core_sync.first_stage[0]) || $past(action_request_core)))
+      else $error("mug_regs: action_bits changed while the core could see the request");
+  end
+
 endmodule
