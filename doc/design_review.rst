@@ -246,3 +246,48 @@ the plan as it now stands.
      - The figures are corrected (P2 is now six groups, 1.7 mW), and P1 is
        built and measured first.
      - the power figures of the release run
+
+Findings on the register crossings
+==================================
+
+These cases were found in the RTL of the register unit, not in a plan, and the
+RTL was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - An ACTION write with both bits set has transferred, and a core reset of
+       1.4 ns starts up to about 2 ns later. The fab side raises the request
+       before its synchronizer shows the reset, the core leaves reset and
+       arms on the request still low in its own synchronizer, and performs
+       the clear when the request arrives. The fab side then sees the reset
+       and answers SLVERR, so the header error and the rejected command
+       counted after the reset read 0 instead of 0x00010001.
+     - high
+     - The core arms no earlier than 11 core cycles after release, 3 ns after
+       the last old request can reach it and 3 core cycles before a new one
+       can (specification, section Resets).
+     - ``+test=crossings`` (core resets at fine offsets after the write, with
+       events counted right after release and ERRORS checked against the
+       answer)
+   * - C2
+     - A core reset whose first edge meets the fab_clk edge that captures the
+       status hold register after a toggle rewrites the register during the
+       capture, and a fab reset right after a request clears the action bits
+       while the core can still sample them behind the request. A status word
+       or a counter then takes a value that never existed.
+     - high
+     - Neither the status hold register nor the action bits has a reset. The
+       hold register loads only at a refresh, and the action bits only as a
+       request rises.
+     - assertions in the register unit on both holds, driven by
+       ``+test=crossings`` (core resets swept over a refresh period, fab
+       resets right after a request), ``+test=core_reset`` and
+       ``+test=fab_reset``

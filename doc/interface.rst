@@ -298,8 +298,9 @@ values of STATIONS, ERRORS and GROUPS are those of the core after its reset.
 STATUS.core_in_reset is taken from a core flag that the core's reset clears and
 the first status refresh after release sets, 8 core cycles later. The flag
 crosses through a synchronizer, so even a short core reset is seen in the fab
-domain, and the bit stays 1 for the reset plus about 8 core cycles and 2 or 3
-fab cycles.
+domain. The bit rises on the second or third fab_clk edge after the first
+core_clk edge in reset, at most about 7 ns after ``core_rst_n`` falls, and
+stays 1 for the reset plus about 8 core cycles and 2 or 3 fab cycles.
 
 Status crossing
 ---------------
@@ -307,9 +308,12 @@ Status crossing
 STATIONS, ERRORS and GROUPS are kept in the core domain. Every 8 core cycles
 the core copies them into a hold register and flips a toggle flag, whether or
 not they changed. The fab domain synchronizes the toggle and captures the hold
-register on each edge of it. A capture comes at most 3 fab cycles (6 ns) after
-the toggle, or 4 when the first synchronizer stage goes metastable, so the hold
-register is stable until the capture. A change in the core is visible over
+register on each edge of it. A capture comes on the third fab_clk edge after
+the toggle, or on the fourth when the first edge falls within a flop's setup
+time of it, so at most 6 ns and a flop delay after the toggle. The hold
+register has no reset and is loaded only by a refresh, 8 core cycles after the
+toggle or, after a core reset, at least 9 core cycles after its first edge in
+reset, so it is stable until the capture. A change in the core is visible over
 AXI4-Lite at most 8 core cycles and 3 fab cycles later, about 14 ns.
 
 The toggle synchronizer and its edge register are not reset by the fab reset.
@@ -327,8 +331,10 @@ Action crossing
 
 A write of ACTION is answered only after a four-phase handshake with the core.
 The fab side first waits until the acknowledge of any earlier request is seen
-low, then raises the request with the two action bits, which stay stable while
-the request is high. The core synchronizes the request and, when it is armed,
+low, then raises the request with the two action bits. The bits have no reset
+and change only as a request rises, at least 4 fab cycles after the previous
+request fell, so they stay stable while the core can still see a request, also
+when a fab reset drops it. The core synchronizes the request and, when it is armed,
 performs the clears and raises its acknowledge. The write answers OKAY on B in
 the fab cycle after the acknowledge is seen high, and the request falls in the
 same cycle. The core drops the acknowledge when it sees the request low. A
@@ -338,7 +344,10 @@ nothing. Both clears are idempotent.
 The core is armed once it has seen the request low, and is disarmed by its own
 reset and while it sees the fab domain in reset. A request that was already
 high when the core left reset is therefore not performed until it has fallen
-and risen again.
+and risen again. After its own reset the core arms no earlier than 11 core
+cycles after release, when the fab side has seen the reset and dropped any
+request raised before it (specification, section Resets), so a write that
+meets a core reset is never performed after the reset.
 
 Resets
 ======
@@ -361,9 +370,12 @@ and release on the second or third rising clock edge after it rises.
      - The station table, queues, pipelines and counters are cleared and every
        station is empty. A partial report, waiting commands, unsent results
        and vector beats are lost. The stream ports stall from the assertion.
-     - STATUS.core_in_reset reads 1. Status reads return the core's reset
-       values at once. An ACTION write answers SLVERR at once, and a pending
-       one drops its request and answers SLVERR.
+     - From the second or third fab_clk edge after the first core_clk edge
+       in reset, STATUS.core_in_reset reads 1, status reads return the core's
+       reset values, an ACTION write answers SLVERR, and a pending one drops
+       its request and answers SLVERR. A write answered OKAY before then was
+       performed before the reset, which clears the counters again. No write
+       is performed after the reset unless it answers OKAY.
    * - fab reset alone
      - The core keeps working and goes on copying its status every 8 cycles.
        It disarms its action port until it sees the request low.

@@ -861,8 +861,9 @@ Resets
 released through a two-flop synchronizer in their own domain
 (``mug_rst_sync``, not scanned). Every other register with a reset resets
 synchronously to the synchronized reset, because the scan flops have no
-asynchronous reset. The synchronizer stages, the status edge register and the
-macro output registers have no reset.
+asynchronous reset. The synchronizer stages, the status edge register, the
+status hold register, the action bits and the macro output registers have no
+reset.
 The core synchronizer is placed at the centre of the core, because its output
 holds the ready and valid outputs of three edges low in reset, and those gates
 stand beside their pins.
@@ -875,6 +876,31 @@ group's tone 0 and by its finish before they are read. Each domain's
 reset state is also synchronized into the other domain. What a reset of one
 domain alone does at the ports is given in the interface specification,
 section Resets.
+
+The action port must not arm on a low request that is only an earlier request
+still in the synchronizers. Taking E as the first core_clk edge in reset, and d
+as a flop's clock-to-output plus setup time, the margins at 1.0 GHz and
+500 MHz are these:
+
+.. table:: Arming after a core reset
+
+   =========================================================  ===============================
+   event                                                      time after E
+   =========================================================  ===============================
+   the fab side's first synchronizer stage holds the reset    at most 2 ns + d
+   the fab side sees the core in reset                        at most 4 ns + d
+   the fab side drops a request raised before that            at most 6 ns + d
+   every core sample of the request reads it low              from 9 ns + 2d
+   the core arms (reset of 2 edges, release + 11 cycles)      12 ns at the earliest
+   the core can first see a request raised after the reset    release + 15 cycles, 16 ns
+   =========================================================  ===============================
+
+The flag that the fab side reads is low for at least 9 core cycles, longer
+than 2 fab cycles, so no reset is missed. The core samples for arming 3 ns less
+2d after the last old request can reach it, and 3 core cycles before a new one
+can. The status hold register, which has no reset, changes next at least 9 ns
+after E, and a capture started by the toggle of the last refresh or of the
+reset comes at most 6 ns and d after it.
 
 Scan
 ====

@@ -20,8 +20,5 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
-# the register unit's crossing assertions are for simulation only
-export SYNTH_SLANG_ARGS = --ignore-assertions
-
 # Register arrays are split by element and every flop keeps its RTL name, for the equivalence check.
 export SYNTH_CANONICALIZE_TCL = $(MUG_ROOT)/flow/register_names.tcl

@@ -64,6 +64,7 @@ module mug_regs #(
   // core side of the action crossing
   logic       fab_running_core;
   logic       action_request_core;
+  logic       arm_open;
   logic       action_armed;
   logic       action_ack;
 
@@ -101,12 +102,13 @@ module mug_regs #(
   logic         status_word;
 
   // status refresh every 8 core cycles, changed or not
+  // status_hold has no reset, because a reset that flips the toggle must not also change the data that the fab side
+  // is about to capture. The first refresh after the reset loads the core's reset values.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       refresh_count <= '0;
       core_running <= 1'b0;
       status_toggle <= 1'b0;
-      status_hold <= STATUS_RESET;
     end else begin
       refresh_count <= refresh_count + 3'd1;
       if (refresh_count == 3'd7) begin
@@ -124,9 +126,10 @@ module mug_regs #(
     .data_out ({fab_running_core, action_request_core})
   );
 
-  // action_bits are held stable while the request is high, so they are sampled without a synchronizer
+  // action_bits are held stable while the core can see the request, so they are sampled without a synchronizer
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
+      arm_open <= 1'b0;
       action_armed <= 1'b0;
       action_ack <= 1'b0;
       clear_header_errors <= 1'b0;
@@ -135,10 +138,17 @@ module mug_regs #(
       clear_header_errors <= 1'b0;
       clear_rejected <= 1'b0;
 
+      // Arming waits until 2 cycles after the first refresh. By then the fab side has seen this reset and dropped any
+      // request that it raised before, and it cannot yet have raised one after seeing the core running again, so the
+      // low request that arms the port is never an old request still on its way.
+      if (core_running && refresh_count == 3'd1) begin
+        arm_open <= 1'b1;
+      end
+
       // after either reset a request counts only once it has been seen low
       if (!fab_running_core) begin
         action_armed <= 1'b0;
-      end else if (!action_request_core) begin
+      end else if (arm_open && !action_request_core) begin
         action_armed <= 1'b1;
       end
 
@@ -208,7 +218,7 @@ module mug_regs #(
       b_valid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
       action_request <= 1'b0;
-      action_bits <= '0;
+      // action_bits keep their value, since the core may still sample them behind a request that the reset drops
     end else begin
       if (s_axil_awvalid && aw_ready) begin
         aw_ready <= 1'b0;

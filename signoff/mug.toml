@@ -88,10 +88,10 @@ reason = "the fab domain's running flag reaches the core only through the synchr
 scheme = "qualified"
 from = ["u_regs.status_hold"]
 to = ["u_regs.status_shadow"]
-reason = "the status words are held stable from the toggle that follows them until the next capture, and the fab side loads them only on the synchronized toggle edge"
+reason = "the status words have no reset and load only at a refresh, 8 core cycles apart and at least 9 after a core reset begins, while the fab side takes them on the synchronized toggle edge at most 6 ns after the toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.action_bits"]
 to = ["u_regs.clear_header_errors", "u_regs.clear_rejected"]
-reason = "the action bits are held stable while the request is high, and the core samples them only on the synchronized request"
+reason = "the action bits have no reset and load only as a request rises, at least 4 fab cycles after the previous request fell, and the core samples them only on its synchronized request, which passes a fall within 3 core cycles"
