@@ -79,7 +79,8 @@ Findings on the plan
    * - R6
      - With one broadcast reference user a cycle, L=5 takes 10 cycles a tone
        instead of 8, and L of 3, 6 or 7 also misses 40/L. At L=8 the Gram
-       buffer handover sets the group interval at about 325 cycles.
+       buffer handover makes every second group interval 340 cycles, a mean
+       of 330, so L=8 misses the throughput goal.
      - medium
      - L is chosen from 2, 4 and 8 only, and is 2.
      - ``+test=workload`` at L=2 (``group_cycles`` 1280, ``gram_lanes`` 2),

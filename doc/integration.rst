@@ -130,6 +130,11 @@ check. A port can take a transfer in the first cycle after its domain's
 synchronized reset is released, on the second or third rising edge after the
 reset pin rises.
 
+``core_clk`` may stop only while ``core_rst_n`` is low, after at least one
+of its rising edges with the pin low, also after power-up. If it stops at any
+other time, an ACTION write, and a status read after a fab reset, can wait
+until it runs again.
+
 Scan
 ====
 

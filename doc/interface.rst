@@ -63,7 +63,8 @@ of its domain.
 
 The scan ports carry their 3.0 ns budget in the shift mode, with both clocks
 at 100 MHz. Chains 0 to 14 shift on ``core_clk`` and chain 15 on ``fab_clk``.
-In the functional mode ``scan_en`` is held low and the scan ports are static.
+In the functional mode ``scan_en`` is held low and ``scan_in`` static, and each
+``scan_out`` follows the last flop of its chain.
 
 Handshakes
 ==========
@@ -85,29 +86,34 @@ of the results or of the readout holds work inside the block.
    ==============  ===========================================================================
    port            rule
    ==============  ===========================================================================
-   ``fb_``         After a header beat transfers, ``fb_ready`` is low for one cycle while the
-                   header is checked, and rises again unless the header names a station that
-                   is updating. Tone beats then transfer at full rate, so a report takes at
+   ``fb_``         After a beat transfers where a header is expected, valid or not,
+                   ``fb_ready`` is low for one cycle while it is checked, and rises again
+                   unless the header names a station that is updating. Tone beats then transfer at full rate, so a report takes at
                    least 66 cycles. A held header keeps ``fb_ready`` low until 2 cycles after
                    the station's last vector is written.
    ``cmd_``        ``cmd_ready`` is high when, at the end of the previous cycle, at most three
-                   commands were waiting to issue. At most four commands wait at once.
+                   commands were waiting to issue. At most four commands wait at once. While
+                   results are stalled the block takes nine commands: four waiting, four
+                   issued in the result order, and the one whose result is being offered.
    ``res_``        The three beats of a result are offered back to back and each waits for
                    ``res_ready``. An evaluate's header beat is offered at the earliest 5
-                   cycles after its last per-tone SNR, a readout's 3 cycles after its last
-                   vector beat transfers, and a rejected command's 1 cycle after it reaches
-                   the head of the result order.
+                   cycles after its last per-tone SNR, and with nothing ahead and results
+                   taken, 64 x 40/L + 401 cycles after the command transfers (1,681 at L=2).
+                   A readout's is offered 3 cycles after its last vector beat transfers, and a
+                   rejected command's 1 cycle after it reaches the head of the result order,
+                   which is 4 cycles after the command transfers when nothing is ahead.
    ``vec_``        One beat a cycle while ``vec_ready`` is high, less the read slots that the
                    reconstruction and the Gram unit take on the same vector macro.
+                   Back-to-back readouts leave one cycle without a beat between them.
    ==============  ===========================================================================
 
 The AXI4-Lite slave handles one transaction at a time in each direction. The
 write address and the write data are taken independently, each ready falling
 after its transfer, and the response follows on B. The next write address and
-data are taken after the response has transferred. A read address transferred
-in fab cycle A is answered with ``s_axil_rvalid`` from cycle A+2, except for a
-status read held as described under Status crossing, and the next read address
-is taken after the response has transferred. Reads and writes run
+data are taken from the cycle after the response transfers. A read address
+transferred in fab cycle A is answered with ``s_axil_rvalid`` from cycle A+2,
+except for a status read held as described under Status crossing, and the next
+read address is taken from the cycle after the response transfers. Reads and writes run
 independently.
 
 Formats
@@ -282,7 +288,8 @@ returns the register contents of the fab cycle after its address transfers.
    STATUS     2        status_valid: a status capture has completed since the fab reset
    STATUS     1        action_pending: the action request is high or its acknowledge is seen high
    STATUS     0        core_in_reset: the core is in reset or has not refreshed its status since
-   STATIONS   17       control idle, and ingest and reconstruction not busy
+   STATIONS   17       idle: no command or result in the block, no report partly received, and no
+                       reconstruction queued or running
    STATIONS   16       no command waiting to issue
    STATIONS   2s+1:2s  station s: 0 empty, 1 updating, 3 valid
    ERRORS     31:16    rejected commands, saturating at 0xFFFF
@@ -390,6 +397,11 @@ domain's synchronized reset is released, on the second or third rising edge
 after the reset pin rises. After a core reset, ingest expects a header with
 the first beat it takes, so the parser, scheduler and precoder must be reset
 with the block (see the integration notes, section Resets).
+
+``core_clk`` may stop only while ``core_rst_n`` is low, after at least one
+of its rising edges with the pin low, also after power-up. If it stops at any
+other time, an ACTION write, and a status read after a fab reset, can wait
+until it runs again.
 
 Conflicts
 =========

@@ -308,8 +308,10 @@ vector word, so the write follows in cycle T+22. The loop holds three vectors,
 one rotation issued each cycle, so a vector leaves every 6 cycles. A read goes
 out only when no read was granted 3, 6, 9, 12 or 15 cycles before, which keeps
 the loop slots apart. A refused read moves its vector to the next free slot
-and leaves the latency of every vector at 22. A station takes 384 cycles and a
-few more, and eight stations about 3,090.
+and leaves the latency of every vector at 22. With no read refused, a
+station's last vector is written about 404 cycles after its 64th tone beat
+transfers at ``fb_``, and of eight reports sent back to back the last vector is
+written 3,119 cycles after the first report's last beat.
 
 Gram
 ----
@@ -451,13 +453,15 @@ Throughput
 
 The Gram unit sets the group rate. A tone takes 40/L cycles, so a group takes
 64 x 40/L cycles: 1,280 at L=2, 640 at L=4 and 320 at L=8. The inversion takes
-320 cycles a group at one tone every 5 cycles. At L=8 the Gram buffer handover
-adds a few cycles to the 320, for an interval of about 325.
+320 cycles a group at one tone every 5 cycles. The inversion starts on a Gram
+buffer only once it is full and frees it at its last read, so at L=8, where
+both units take 5 cycles a tone, the Gram unit waits every second group. Every
+second interval is then 340 cycles, a mean of 330.
 
 The workload run of the testbench measures the interval between result headers
 of back-to-back four-user evaluate commands (``group_cycles``) and reads L from
 the capability register (``gram_lanes``). The locked goal is ``group_cycles``
-x ``gram_lanes`` at most 2,600, which leaves L=8 without margin. At L=2 the
+x ``gram_lanes`` at most 2,600, so L=8 (330 x 8 = 2,640) would miss it. At L=2 the
 workload run measures ``group_cycles`` 1280 and ``gram_lanes`` 2, a product of
 2,560. The Gram unit testbench (``tests/unit/mug_gram_tb.sv``) passes at L of
 2, 4 and 8 and measures 1,280, 640 and 320 cycles from one group's done to the
@@ -913,9 +917,9 @@ synchronizer. The chains are ordered after placement. The core flops are cut
 into 15 stripes of equal count from west to east, and each chain runs north up
 its stripe and back south, so that it starts and ends near the scan pins. In
 run 12 the core chains hold 1,012 or 1,013 flops and the fab_clk chain 160.
-The ECO stage checks every chain end again on the routed database, following
-each first stage's input through buffers and inverters, and trades a chain's
-last two flops where the end is a first stage.
+The stitch stage and the ECO stage check every chain end, following each
+first stage's input through buffers and inverters. Either stops the flow on a
+chain that ends on a first stage, and the ECO stage edits no chain.
 ``scan_en`` drives the test enable of every clock gate. Scan
 shift runs at 100 MHz on both clocks, with 3.0 ns input and output budgets on
 the scan ports. The scan ports stand in the RTL with their outputs tied low
@@ -934,9 +938,5 @@ it. The others are derived from the plan and the cell and macro views, and
 those that rest on the typical macro views are estimates. The run records
 give the measured figures in full.
 
-The latest full run, run 11, rebuilt the block from a clean checkout with
-``make signoff`` and ran the whole ``signoff run``: SIGNOFF PASS. Its tree has
-46.7 ps of skew and 319.0 ps of insertion at SS, with the macros clocked 35.4
-to 43.7 ps ahead of their registers. Setup is met by 1.0 ps at SS and hold by 3.2 ps at FF. The static
-drop is 1.18% on VDD and 0.92% on VSS. The register fanout is at
-most 23. The run records give the sign-off figures and every miss.
+The README gives the figures of the current release and names its run. The
+run records give the sign-off figures and every miss of each run.
