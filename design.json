@@ -91,7 +91,8 @@
       "+test=core_reset +seed=8",
       "+test=fab_reset +seed=9",
       "+test=update +seed=10",
-      "+test=gates +seed=11"
+      "+test=gates +seed=11",
+      "+test=crossings +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,6 +52,8 @@ module mug_tb;
   logic fab_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
+  real fab_low_extra_ns = 0.0;
+  realtime core_edge_time = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -60,10 +62,20 @@ module mug_tb;
       begin
         // fab_clk is asynchronous, so its edges are kept off the core edges
         #(period_ns * 0.3);
-        forever #(period_ns) fab_clk = ~fab_clk;
+        forever begin
+          #(period_ns) fab_clk = ~fab_clk;
+
+          // a longer low phase moves every later fab edge against the core edges
+          if (!fab_clk && fab_low_extra_ns > 0.0) begin
+            #(fab_low_extra_ns);
+            fab_low_extra_ns = 0.0;
+          end
+        end
       end
     join_none
   end
+
+  always @(posedge core_clk) core_edge_time = $realtime;
 
   // ports
 
@@ -1043,6 +1055,7 @@ module mug_tb;
   // AXI4-Lite master
 
   int axil_ready_percent = 70;
+  bit axil_delays = 1'b1;
 
   // a fab_clk reset after the epoch given cuts the transaction
   task automatic axil_read(input logic [11:0] address, input int epoch, output logic [31:0] data,
@@ -1098,6 +1111,10 @@ module mug_tb;
     data_done = 1'b0;
     address_delay = chance(60) ? 0 : random_range(1, 3);
     data_delay = chance(60) ? 0 : random_range(1, 3);
+    if (!axil_delays) begin
+      address_delay = 0;
+      data_delay = 0;
+    end
     @(negedge fab_clk);
     if (epoch != fab_epoch) begin
       aborted = 1'b1;
@@ -1962,6 +1979,281 @@ module mug_tb;
     check_counters();
   endtask
 
+  // register crossings, swept over reset offsets and the phase of the two clocks
+
+  localparam int CROSSING_PHASES = 13;
+  localparam int ACCESS_LIMIT = 100;
+
+  int crossing_trial = 0;
+  int crossing_misses = 0;
+  int action_refusals = 0;
+  real crossing_phase_ns = 0.0;
+  longint write_started = -1;
+  longint read_started = -1;
+
+  always @(posedge fab_clk) begin
+    if (write_started >= 0 && fab_cycle - write_started > ACCESS_LIMIT) begin
+      fail($sformatf("axil write not answered within %0d fab cycles", ACCESS_LIMIT));
+    end
+    if (read_started >= 0 && fab_cycle - read_started > ACCESS_LIMIT) begin
+      fail($sformatf("axil read not answered within %0d fab cycles", ACCESS_LIMIT));
+    end
+  end
+
+  // the fab edges land at the given delay after a core rising edge, once one fab low phase is lengthened
+  task automatic set_fab_phase(input real delay_ns);
+    real extra;
+    @(posedge fab_clk);
+    extra = delay_ns - ($realtime - core_edge_time);
+    while (extra < 0.0) extra += period_ns;
+    fab_low_extra_ns = extra;
+    @(posedge fab_clk);
+  endtask
+
+  // phases sit 13 ps past a multiple of 25 ps and offsets step by 50 ps, so that no reset or fab edge lands
+  // on a core edge, where the simulator would order the two arbitrarily
+  task automatic next_crossing_trial();
+    crossing_phase_ns = period_ns * (0.013 + 0.075 * (crossing_trial % CROSSING_PHASES));
+    set_fab_phase(crossing_phase_ns);
+    crossing_trial++;
+  endtask
+
+  function automatic void crossing_miss(input string message);
+    $display("crossings: trial %0d, fab edges %0.3f ns after core edges: %s", crossing_trial - 1,
+             crossing_phase_ns, message);
+    crossing_misses++;
+  endfunction
+
+  task automatic guarded_read(input logic [11:0] address, output logic [31:0] data);
+    read_started = fab_cycle;
+    read_register(address, data);
+    read_started = -1;
+  endtask
+
+  task automatic guarded_write(input logic [11:0] address, input logic [31:0] data);
+    write_started = fab_cycle;
+    write_register(address, data, OKAY);
+    write_started = -1;
+  endtask
+
+  task automatic wait_write_taken();
+    bit address_done;
+    bit data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    while (!(address_done && data_done)) begin
+      @(posedge fab_clk);
+      address_done |= s_axil_awvalid && s_axil_awready;
+      data_done |= s_axil_wvalid && s_axil_wready;
+    end
+  endtask
+
+  // call while the core is in reset; both transfer in the first cycle after release unless the beat is held back
+  task automatic send_after_core_reset(input int beat_delay);
+    int stations [4];
+    logic [31:0] word;
+    int epoch;
+    bit command_aborted;
+    bit beat_aborted;
+    stations = '{0, 0, 0, 0};
+    word = command_word(2'b00, 1, stations);
+    @(negedge core_clk);
+    epoch = core_epoch;
+    fork
+      present_command(word, epoch, command_aborted);
+      begin
+        if (beat_delay > 0) begin
+          do @(negedge core_clk); while (!fb_ready);
+          repeat (beat_delay) @(negedge core_clk);
+        end
+        send_beat('0, -1, epoch, beat_aborted);
+      end
+    join
+    if (command_aborted || beat_aborted) fail("bench: a transfer after the core reset was cut");
+  endtask
+
+  // call with no core edge due now or 1.4 cycles later
+  task automatic pulse_core_reset(input int beat_delay);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        #(period_ns * 1.4);
+        release_core_reset_now();
+      end
+      send_after_core_reset(beat_delay);
+    join
+  endtask
+
+  // variants 0 and 1 write 3, variants 2 and 3 write 1, and variant 4 writes nothing; odd variants hold
+  // the bad beat back for 1 to 8 cycles after fb_ready returns
+  task automatic action_core_reset_trial(input int step, input int variant);
+    logic [31:0] bits;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    int stations [4];
+    int beat_delay;
+    string answer;
+    stations = '{0, 0, 0, 0};
+    bits = variant < 2 ? 32'd3 : 32'd1;
+    beat_delay = variant == 1 || variant == 3 ? 1 + step % 8 : 0;
+
+    // one header error and one rejected command
+    guarded_write(ADDRESS_ACTION, 32'h0000_0003);
+    header_errors = 0;
+    rejected_count = 0;
+    send_bad_beat();
+    issue_command(command_word(2'b00, 1, stations));
+    poll_register(ADDRESS_ERRORS, 32'hFFFF_FFFF, expected_errors(), 20);
+
+    next_crossing_trial();
+    response = OKAY;
+    aborted = 1'b0;
+    fork
+      if (variant != 4) begin
+        write_started = fab_cycle;
+        axil_write(ADDRESS_ACTION, bits, 4'hF, fab_epoch, response, aborted);
+        write_started = -1;
+      end
+      begin
+        if (variant == 4) @(posedge fab_clk);
+        else wait_write_taken();
+        #(period_ns * 0.05 * step);
+        pulse_core_reset(beat_delay);
+      end
+    join
+    if (aborted || (response != OKAY && response != SLVERR)) begin
+      fail($sformatf("ACTION write met by a core reset answered %0d", response));
+    end
+    if (variant != 4 && response == SLVERR) action_refusals++;
+
+    // a clear performed before the reset is undone by the reset itself
+    repeat (30) @(negedge fab_clk);
+    guarded_read(ADDRESS_ERRORS, data);
+    if (variant == 4) answer = "no ACTION write";
+    else answer = $sformatf("ACTION %0d answered %s", bits, response == OKAY ? "OKAY" : "SLVERR");
+    if (data != expected_errors()) begin
+      crossing_miss($sformatf("%s, core reset %0.2f ns after F0, bad beat %0d cycles late: ERRORS %08h, expected %08h",
+                              answer, period_ns * 0.05 * step, beat_delay, data, expected_errors()));
+    end
+  endtask
+
+  // the reset falls at a fine offset within one refresh period, so it meets each status toggle in flight
+  task automatic status_core_reset_trial(input int step, inout longint release_cycle);
+    logic [31:0] data;
+    while (cycle < release_cycle + 24) @(negedge core_clk);
+    guarded_read(ADDRESS_ERRORS, data);
+    if (data != expected_errors()) begin
+      crossing_miss($sformatf("ERRORS %08h 24 cycles after a core reset, expected %08h", data, expected_errors()));
+    end
+    next_crossing_trial();
+
+    while (cycle < release_cycle + 48) @(negedge core_clk);
+    #(period_ns * (0.013 + 0.05 * step));
+    pulse_core_reset(0);
+    release_cycle = cycle;
+  endtask
+
+  // the fab reset falls at a fine offset after F0, until well after the request has fallen
+  task automatic action_fab_reset_trial(input int step);
+    logic [31:0] bits;
+    logic [31:0] untouched;
+    logic [31:0] cleared;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    logic [1:0] first_response;
+    bit first_aborted;
+    bits = 32'(1 + step % 3);
+    send_bad_beat();
+    wait_cycles(16);
+    untouched = expected_errors();
+    cleared = untouched & ~{{16{bits[1]}}, {16{bits[0]}}};
+
+    next_crossing_trial();
+    response = OKAY;
+    aborted = 1'b0;
+    fork
+      begin
+        write_started = fab_cycle;
+        axil_write(ADDRESS_ACTION, bits, 4'hF, fab_epoch, response, aborted);
+        write_started = -1;
+      end
+      begin
+        wait_write_taken();
+        #(period_ns * (0.013 + 0.05 * step));
+        fab_rst_n = 1'b0;
+      end
+    join
+    if (!aborted && response != OKAY) fail($sformatf("ACTION write answered %0d before a fab reset", response));
+    if (!aborted) untouched = cleared;
+
+    // an access presented through the reset, taken in the first cycle after release
+    repeat (1 + step % 3) @(negedge fab_clk);
+    data = '0;
+    fork
+      begin
+        if (step % 2 == 0) begin
+          read_started = fab_cycle;
+          axil_read(ADDRESS_ERRORS, fab_epoch, data, first_response, first_aborted);
+          read_started = -1;
+        end else begin
+          axil_delays = 1'b0;
+          write_started = fab_cycle;
+          axil_write(ADDRESS_ACTION, 32'h0000_0003, 4'hF, fab_epoch, first_response, first_aborted);
+          write_started = -1;
+          axil_delays = 1'b1;
+        end
+      end
+      begin
+        repeat (2) @(negedge fab_clk);
+        release_fab_reset();
+      end
+    join
+    if (first_aborted || first_response != OKAY) begin
+      fail($sformatf("first access after a fab reset answered %0d", first_response));
+    end
+    if (step % 2 == 0 && data != untouched && data != cleared) begin
+      crossing_miss($sformatf("ACTION %0d cut by a fab reset %0.3f ns after F0: ERRORS %08h, expected %08h or %08h",
+                              bits, period_ns * (0.013 + 0.05 * step), data, untouched, cleared));
+    end
+
+    // the core must take a new request once it has seen the old one low
+    if (step % 2 == 0) guarded_write(ADDRESS_ACTION, 32'h0000_0003);
+    header_errors = 0;
+    rejected_count = 0;
+    poll_register(ADDRESS_ERRORS, 32'hFFFF_FFFF, 32'h0, 20);
+  endtask
+
+  task automatic test_crossings();
+    longint release_cycle;
+    start_up();
+    poll_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0000_0004, 50);
+
+    // action write met by a short core reset
+    for (int variant = 0; variant < 5; variant++) begin
+      for (int step = 0; step <= 100; step++) action_core_reset_trial(step, variant);
+    end
+    $display("crossings: %0d trials of an ACTION write and a core reset, %0d answered SLVERR", crossing_trial,
+             action_refusals);
+
+    // core reset swept over a status refresh period
+    @(negedge core_clk);
+    #(period_ns * 0.213);
+    pulse_core_reset(0);
+    release_cycle = cycle;
+    for (int step = 0; step <= 168; step++) status_core_reset_trial(step, release_cycle);
+    wait_cycles(40);
+
+    // fab reset just after an action request
+    for (int step = 0; step <= 280; step++) action_fab_reset_trial(step);
+
+    wait_idle();
+    check_counters();
+    $display("crossings: %0d trials, %0d missed", crossing_trial, crossing_misses);
+    if (crossing_misses != 0) fail($sformatf("%0d of %0d crossing trials missed", crossing_misses, crossing_trial));
+  endtask
+
   // run selection
 
   initial begin
@@ -1984,6 +2276,7 @@ module mug_tb;
       "fab_reset": test_fab_reset();
       "update": test_update();
       "gates": test_gates();
+      "crossings": test_crossings();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
