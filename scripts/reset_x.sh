@@ -164,9 +164,12 @@ def find(pattern, kind):
 gates = [leaf for leaf in leaves if leaf['cell'].startswith('ICG')]
 gate_unit = []
 for gate in gates:
+    # the tree stage names a clone of a gate inside a unit or a wrapper by its flattened path, as in
+    # ctrl_g_skid_0_u_skid_clkgate_clkgate_2 or angle_ram0_u_rdata_clkgate_clkgate_1
     owner = [index for index, unit in enumerate(units)
              if re.search(rf'(^|/)u_{unit}_clkgate(/|$)', gate['name']) or gate['name'].startswith(f'u_{unit}/')
-             or (unit == 'sram' and re.match(r'u_\w+_ram\d/', gate['name']))]
+             or (unit != 'sram' and re.match(rf'{unit}_(?!ram\d_)\w*_clkgate_clkgate(_\d+)?$', gate['name']))
+             or (unit == 'sram' and re.match(r'(u_\w+_ram\d/|\w+_ram\d_u_\w+_clkgate_clkgate(_\d+)?$)', gate['name']))]
     if len(owner) != 1:
         stop(f"clock gate {gate['name']} belongs to no unit")
     gate_unit.append(owner[0])
