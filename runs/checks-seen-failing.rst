@@ -77,6 +77,17 @@ scripts/power_breakdown.py      a report total 5% above the instance sum;      `
                                 an unknown column; an unknown master family    the others exits 1 with its reason
 flow/cts.tcl, macro taps        run 15's first tree stage, whose one pick      ``macro u_gram_ram1/u_macro is clocked only``
                                 left a Gram buffer late                        ``24.9 ps ahead of its registers``, exit 1
+mug_regs, status hold           the register unit of commit 5821df0, whose     ``status_hold changed before the fab side``
+assertion                       core reset rewrote the hold register           ``took it`` in the core_reset, gates and
+                                                                               crossings runs of the bench
+mug_regs, action bits           the same, whose fab reset cleared the action   ``action_bits changed while the core could``
+assertion                       bits                                           ``see the request`` in the fab_reset run, and
+                                                                               in 160 of the crossings run's 281 fab
+                                                                               reset trials
+bench run crossings, ERRORS     the same, whose core armed on a request        ``135 of 955 crossing trials missed``:
+after an ACTION write           still in flight                                ERRORS 0x00000000 or 0x00010000 after
+                                                                               SLVERR, resets up to 2.35 ns after the
+                                                                               write was taken
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.
