@@ -118,8 +118,8 @@ macros 38.34 mW, of which 36 mW is the assumed allowance), against the goal of 8
 mutants check passed with survivors 20 and 21 in the draw over all modules and 101, 103 and 107 in control
 logic, the same five as on commit 687e38b before the fix.
 
-Release: ``signoff run signoff/mug.toml -j 12 --release`` on the same build at commit 1756fff; its result is
-given in the README.
+Release: ``signoff run signoff/mug.toml -j 12 --release`` on the same build at commit 1756fff, 32 minutes:
+``SIGNOFF PASS mug: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
 
 Against run 13
 --------------
