@@ -362,8 +362,13 @@ module mug_regs #(
   // Each qualified crossing samples its data without a synchronizer, so the data must not change while the other
   // side can still take it: the status words until the toggle is through the fab side, and the action bits while
   // the request or any copy of it in the core's synchronizer is high.
+  // The fab side captures only on an edge at which its synchronized reset is already high, so no capture comes
+  // before the first fab edge after the release, a fab cycle after it. A refresh while the fab domain was in reset
+  // one core cycle before therefore comes before any capture that could take the old words, and the toggle
+  // synchronizer, which may then have no clock, is not asked to have moved.
   always @(posedge core_clk) begin
     assert (status_hold == $past(status_hold)
+            || !$past(fab_reset_n)
             || ($past(u_fab_sync.first_stage[1]) == $past(status_toggle)
                 && $past(toggle_fab) == $past(status_toggle)
                 && $past(toggle_seen) == $past(status_toggle)))
