@@ -133,7 +133,7 @@ reset pin rises.
 ``core_clk`` may stop only while ``core_rst_n`` is low, after at least one
 of its rising edges with the pin low, also after power-up. If it stops at any
 other time, an ACTION write, and a status read after a fab reset, can wait
-until it runs again.
+until it runs again. ``fab_clk`` may stop only while ``fab_rst_n`` is low.
 
 Scan
 ====
