@@ -53,6 +53,7 @@ module mug_tb;
   logic core_rst_n = 1'b0;
   logic fab_rst_n = 1'b0;
   real fab_low_extra_ns = 0.0;
+  bit fab_clock_held = 1'b0;
   realtime core_edge_time = 0.0;
 
   initial begin
@@ -62,6 +63,9 @@ module mug_tb;
       begin
         // fab_clk is asynchronous, so its edges are kept off the core edges
         #(period_ns * 0.3);
+
+        // held low from power-up by a late start
+        wait (!fab_clock_held);
         forever begin
           #(period_ns) fab_clk = ~fab_clk;
 
@@ -1774,7 +1778,7 @@ module mug_tb;
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
-    start_up();
+    test_fab_start();
     load_stations(8'hFF, DATA_A, 0);
     send_bad_beat();
     send_bad_beat();
@@ -2252,6 +2256,101 @@ module mug_tb;
     check_counters();
     $display("crossings: %0d trials, %0d missed", crossing_trial, crossing_misses);
     if (crossing_misses != 0) fail($sformatf("%0d of %0d crossing trials missed", crossing_misses, crossing_trial));
+  endtask
+
+  // fab_clk stays stopped, with its reset asserted, while the core works through a short session
+  task automatic test_fab_start();
+    logic [7:0] loaded;
+    logic [31:0] word;
+    logic [31:0] action;
+    int stations [4];
+    int evaluates;
+    int rejects;
+    int bad_beats;
+    int readout_beats;
+    logic [31:0] groups_expected;
+    logic [31:0] errors_expected;
+    logic [31:0] stations_expected;
+    fab_clock_held = 1'b1;
+
+    // an initial value is no edge, so fab_rst_n falls at time zero to reset the stopped fab synchronizer
+    fab_rst_n = 1'b1;
+    #0;
+    fab_rst_n = 1'b0;
+
+    repeat (2) @(posedge core_clk);
+    checks_enabled = 1'b1;
+    repeat (3) @(posedge core_clk);
+    release_core_reset();
+
+    // four reports, an evaluate, a readout, a bad header and an unknown opcode
+    loaded = 8'h0F;
+    res_ready_percent = 70;
+    vec_ready_percent = 70;
+    load_stations(loaded, DATA_A, 20);
+    if (!pick_evaluate(-1, ~loaded, 1, 4, word)) fail("bench: no evaluate on the loaded stations");
+    issue_command(word);
+    evaluates = 1;
+    if (!pick_readout(-1, random_range(1, 4), word)) fail("bench: no readout on the loaded stations");
+    issue_command(word);
+    readout_beats = command_size(word) * TONES;
+    send_bad_beat();
+    bad_beats = 1;
+    for (int user = 0; user < 4; user++) stations[user] = random_range(0, STATIONS - 1);
+    issue_command(command_word(2'b11, random_range(1, 4), stations));
+    rejects = 1;
+    wait_idle();
+    if (commands_accepted != 3 || results_checked != 3 * commands_accepted || vectors_checked != readout_beats) begin
+      fail($sformatf("%0d commands, %0d result beats and %0d vector beats checked", commands_accepted,
+                     results_checked, vectors_checked));
+    end
+    if (fab_cycle != 0) fail("fab_clk ran before its start");
+
+    // register contents that follow from the session
+    groups_expected = 32'(evaluates);
+    errors_expected = {16'(rejects), 16'(bad_beats)};
+    stations_expected = 32'h0003_0000;
+    for (int station = 0; station < STATIONS; station++) begin
+      if (loaded[station]) stations_expected[2*station +: 2] = 2'd3;
+    end
+    if (groups_expected != 32'(groups_count) || errors_expected != expected_errors()
+        || stations_expected != expected_stations()) begin
+      fail("bench: the monitor's counts disagree with the session sent");
+    end
+
+    // fab_clk starts, reset released after 4 edges
+    // the first read is presented through the reset, so it is taken in the first cycle after release
+    $display("fab_start: fab_clk starts at core cycle %0d", cycle);
+    @(negedge core_clk);
+    #(period_ns * 0.3);
+    fab_clock_held = 1'b0;
+    fork
+      begin
+        repeat (3) @(posedge fab_clk);
+        release_fab_reset();
+      end
+      begin
+        repeat (2) @(posedge fab_clk);
+        expect_register(ADDRESS_GROUPS, 32'hFFFF_FFFF, groups_expected);
+      end
+    join
+    expect_register(ADDRESS_ERRORS, 32'hFFFF_FFFF, errors_expected);
+    expect_register(ADDRESS_STATIONS, 32'hFFFF_FFFF, stations_expected);
+    expect_register(ADDRESS_STATUS, 32'hFFFF_FFFF, 32'h0000_0004);
+
+    // both clears, seen after the next refresh has crossed
+    action = 32'h0000_0003;
+    write_register(ADDRESS_ACTION, action, OKAY);
+    header_errors = 0;
+    rejected_count = 0;
+    errors_expected &= ~{{16{action[1]}}, {16{action[0]}}};
+    repeat (8) @(negedge fab_clk);
+    expect_register(ADDRESS_ERRORS, 32'hFFFF_FFFF, errors_expected);
+    expect_register(ADDRESS_GROUPS, 32'hFFFF_FFFF, groups_expected);
+    expect_register(ADDRESS_STATIONS, 32'hFFFF_FFFF, stations_expected);
+    check_counters();
+    $display("fab_start: groups %08h, errors %08h then %08h, stations %08h, status 00000004 read after the start",
+             groups_expected, {16'(rejects), 16'(bad_beats)}, errors_expected, stations_expected);
   endtask
 
   // run selection
