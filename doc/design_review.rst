@@ -291,4 +291,5 @@ RTL was fixed.
      - assertions in the register unit on both holds, driven by
        ``+test=crossings`` (core resets swept over a refresh period, fab
        resets right after a request), ``+test=core_reset`` and
-       ``+test=fab_reset``
+       ``+test=fab_reset`` (which begins with fab_clk stopped and the fab reset
+       asserted from power-up while the core works)

@@ -134,6 +134,9 @@ reset pin rises.
 of its rising edges with the pin low, also after power-up. If it stops at any
 other time, an ACTION write, and a status read after a fab reset, can wait
 until it runs again. ``fab_clk`` may stop only while ``fab_rst_n`` is low.
+When it starts again, and at power-up, the pin must stay low for at least one
+rising edge of ``fab_clk``, so that the status toggle's edge register holds a
+synchronized value before the first capture.
 
 Scan
 ====
