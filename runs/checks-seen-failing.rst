@@ -88,6 +88,13 @@ bench run crossings, ERRORS     the same, whose core armed on a request        `
 after an ACTION write           still in flight                                ERRORS 0x00000000 or 0x00010000 after
                                                                                SLVERR, resets up to 2.35 ns after the
                                                                                write was taken
+mug_regs, status hold           fab_clk stopped from power-up and              ``status_hold changed before the fab side``
+assertion with its fab reset    ``fab_rst_n`` released before the clock's      ``took it`` in 8 of 64 phases, where the first
+waiver                          first edge, 64 start phases (a simulation      capture compared the edge register's power-up
+                                outside the repository)                        value within 1.8 ns of a refresh
+bench run fab_reset, stopped    the register unit of commit 42b5e76, whose     ``status_hold changed before the fab side``
+fab_clk at power-up             status-hold assertion asks the stopped toggle  ``took it`` at 313 ns, while fab_clk is still
+                                synchronizer to move                           stopped
 ==============================  =============================================  =============================================
 
 The scan shift and reset checks were seen to fail on run 04's placed database and synthesized netlist.

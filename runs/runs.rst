@@ -27,6 +27,7 @@ run  commit     lanes     stage reached     WNS (ps)   TNS (ps)     hold (ps)  o
 15   a5adf5e    2         global route      +4.6       --           +11.1      0         --       --            ``r15-macro-gates.rst``
 16a  687e38b    2         clock tree        +10.1      --           --         --        --       --            ``r16-register-crossings.rst``
 16   ded5326    2         GDS, sign-off     +13.1      0            +10.0      0         0        24,522        ``r16-register-crossings.rst``
+17   f5f5bac    2         GDS, sign-off     +13.1      0            +10.0      0         0        24,522        ``r17-fab-clock-stop.rst``
 ===  =========  ========  ================  =========  ===========  =========  ========  =======  ============  ===========================
 
 Runs 01, 02 and 06 were made from the working tree between commits, so they name no commit; run 06's record
@@ -42,5 +43,5 @@ routing with the former and the first new ECO stage, whose sign-off runs were st
 crossings failure). Run 12 is the release run of 1.0, signed off with ``--release``. Run 13 is the release run of 1.0.1, a clean ``make signoff`` of one commit, also signed off with ``--release``.
 Run 14 rebuilt run 13's commit from a clean clone as the baseline of the power work and repeated it. Run 15
 built the macro clock gates with the tree stage of c3bef7b and was stopped in detailed routing; its figures are
-those of the global route's estimate. Run 16a built the power levers P1 to P4 to the tree stage and was stopped when the register crossing fix came. Run 16 is a clean ``make signoff`` of 985ad74 through detailed routing, whose ECO stage and later ran again at ded5326 in the same clone. From run 07 on, the area is the standard cells' and the macros', counted on the final database
+those of the global route's estimate. Run 16a built the power levers P1 to P4 to the tree stage and was stopped when the register crossing fix came. Run 16 is a clean ``make signoff`` of 985ad74 through detailed routing, whose ECO stage and later ran again at ded5326 in the same clone. Run 17 is a clean ``make signoff`` of 88151bc on a new machine, whose clone was moved to f5f5bac, with the same stage inputs, before its sign-off step; it repeats run 16 stage by stage. From run 07 on, the area is the standard cells' and the macros', counted on the final database
 without fill and taps.
