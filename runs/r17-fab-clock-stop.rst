@@ -115,3 +115,30 @@ ECO    +0.0 / -2.4 ps            +2.0 / +0.1 ps            +2.0 ps
 The ECO stage's two rounds read sign-off's setup to within 0.0 to -3.0 ps and its hold to within 0.0 to +2.0
 ps, inside the guard bands of 7 ps setup and 5 ps hold. The hold stage's +30.2 ps is the scan input of
 ``u_inv/u_imag_operand/g_slice[1].u_select/value[9]``, which the ECO stage reads as sign-off does.
+
+Power breakdown
+---------------
+
+``make breakdown`` on run 17's per-instance table, against run 14 (``runs/r14-power-baseline.rst``), the
+baseline before the power levers P1 to P4. With the 36 mW macro allowance in place of the macros' rows, the
+classes sum to sign-off's 69.341 mW to 0.001 mW.
+
+=================================  ============  ============
+class, mW                          run 14        run 17
+=================================  ============  ============
+clock tree buffers and trunk       7.916         7.016
+gate clones                        3.630         3.118
+registers                          11.583        8.948
+multiplier arrays                  6.313         6.323
+enable and select multiplexers     0.726         0.722
+repair, hold, route and ECO cells  0.837         0.841
+other logic                        4.033         4.038
+macros (views)                     16.932        2.336
+total with the allowance           87.97         69.34
+=================================  ============  ============
+
+By unit, Gram fell from 11.21 to 10.06 mW, control from 3.03 to 1.37 mW and the top (clock tree and scan
+enable buffers) from 8.60 to 7.36 mW, while inversion (10.94 to 10.95 mW) and reconstruction (0.68 to 0.69 mW)
+stayed. Of the 18.6 mW saved, the macros' clock gates (P1) give 14.6 mW, the register group gates and the
+output-register gates (P2, P3) 2.6 mW at the registers, and the tree with its own leaf drivers (P4) and fewer
+gate clones 1.4 mW. Run 17 has 8,093 hold buffers against run 14's 7,782, for 0.45 mW.
