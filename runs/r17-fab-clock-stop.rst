@@ -97,6 +97,10 @@ allowance); 674,839 um of wire and 1,261,349 vias with no router violation; 118,
 netlists. The mutants check passed with survivors 20 and 21 in the draw over all modules and 101, 103 and 107
 in control logic, as before.
 
+Release: ``signoff run signoff/mug.toml -j 8 --release`` on the same build and commit, started beside the
+views, 67 minutes: ``SIGNOFF PASS mug: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``.
+``make views`` built every hand-off view and read each one back (``readback: pass``).
+
 Correlation
 -----------
 
